@@ -1,0 +1,14 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of Blencathra-TXR
+# ============================================================================
+
+.DEFAULT_GOAL := help
+
+help:
+	@echo "targets: see README.rst"
+
+-include tools/flow.mk
+-include mk/flow.mk
+-include tools/bench.mk
+-include mk/bench.mk
+-include mk/model.mk

@@ -1,0 +1,486 @@
+=========================================
+Blencathra-TXR Specification
+=========================================
+
+1 Design
+========
+
+Blencathra-TXR is the transmit translation-miss replay engine of a 400G
+SmartNIC. When the address translation of a transmit descriptor misses, the
+descriptor fetcher sends a miss log entry and drops the descriptor. The engine
+stores a 32-bit replay token in the ring of that queue, and every later
+descriptor of the queue is logged behind it. When the translation completes,
+the queue becomes ready and its tokens leave as refetch requests in their
+original order, so the fetcher re-reads descriptors and data.
+
+The engine serves 1,024 queues in eight identical slices of ``QUEUES`` = 128
+queues. It is built in ASAP7 at 1.0 GHz with two levels of hierarchy, both
+signed off separately.
+
+The levels are listed in the following table.
+
+=========== ============ ======== ==========================================================
+Level       Module       Copies   Contents
+=========== ============ ======== ==========================================================
+Slice       txr_slice    8        log FIFO, queue state, fill matcher, epoch filter,
+                                  refetch sequencer, ring memory (four macros), output FIFO
+Top         txr_top      1        reset synchronizers, clock divider, miss port and
+                                  distributor, broadcast spine, refetch merger, CSR block
+=========== ============ ======== ==========================================================
+
+Ports and registers as seen from outside are specified in the interface
+document (Blencathra-TXR Interface). This document specifies the internal
+pipeline exactly enough that the reference model predicts every output in every
+cycle.
+
+1.1 Conventions
+---------------
+
+Cycle c is the core_clk period that begins at rising edge c. A register "holds
+X in cycle c" when its output is X during that period. A value computed in
+cycle c is loaded at the end of cycle c and held in cycle c+1. A pin handshake
+(valid and ready both high) in cycle c transfers at the edge that ends cycle c.
+
+1.2 Parameters
+--------------
+
+The parameters are fixed in the package ``txr_pkg`` and listed in the
+following table.
+
+================== ======= ======================================================
+Name               Value   Meaning
+================== ======= ======================================================
+QUEUES             128     queues per slice (96 to 128 allowed, macros stay 128)
+RING_SLOTS         8       tokens per queue
+LOG_CREDITS        6       log FIFO entries per slice, and the top's credits
+OUT_DEPTH          4       slice output FIFO entries
+OUT_CREDITS        7       merger buffer entries per slice, and the slice's credits
+REFETCH_CREDITS    8       credits per refetch channel (equal to the fetcher buffer)
+GUARD_LIMIT        5       guard value that forces retranslation
+HISTORY            4       invalidation history registers at the merger
+SCAN_CHAINS        4       scan chains per slice (8 at the top)
+================== ======= ======================================================
+
+2 Fields
+========
+
+Every bit of every word has a use. Bit positions are MSB first.
+
+==================== ===== ================================================================
+Word                 Bits  Layout
+==================== ===== ================================================================
+miss_data            40    queue[9:0], tag[11:0], index[15:0], eop, wait
+ring token           32    index[15:0], tag[11:0], epoch[2:0], eop
+log entry (slice)    38    queue[6:0], tag[11:0], index[15:0], eop, wait, marked
+out entry (slice)    37    queue[6:0], index[15:0], tag[11:0], eop, retranslate
+refetchN_data        40    queue[9:0], index[15:0], tag[11:0], eop, retranslate
+inspect state        23    count[3:0], waiting, epoch[2:0], guard[2:0], wait_tag[11:0]
+==================== ===== ================================================================
+
+The queue index selects slice queue[9:7] and local queue queue[6:0]. A local
+queue at or above ``QUEUES`` is unmapped. With ``QUEUES`` = 128 no queue is
+unmapped.
+
+3 Queue state
+=============
+
+Each queue of a slice holds the following state in flip-flops.
+
+================ ====== ==============================================================
+Field            Bits   Meaning
+================ ====== ==============================================================
+head             3      ring slot of the oldest token
+tail             3      ring slot of the next token to be written
+count            4      tokens in the ring, 0 to 8
+waiting          1      the queue waits for its tag
+wait_tag         12     tag recorded by the entry that found the queue empty
+epoch            3      invalidations of the queue, modulo 8
+guard            3      invalidations since the queue last held no token, 0 to 5
+ready            1      registered: count is nonzero and the queue is not waiting
+mask             1      round-robin priority (one bit per queue, see section 5)
+================ ====== ==============================================================
+
+Token slot s of local queue q lies in macro s/2, word q, half s mod 2 (bits
+63:32 for odd s). A queue is ready when its count is nonzero and it is not
+waiting.
+
+After reset every field is zero.
+
+4 Pipeline
+==========
+
+4.1 Register list
+-----------------
+
+The following table lists the registers on the path of a completion that
+finds a waiting queue and leads to a refetch with no contention. The
+completion is on the ``cpl_`` pins in cycle 0.
+
+===== ============================================= =========================== =======
+Cycle Register                                      Place                       Stage
+===== ============================================= =========================== =======
+1     cpl_q, port register                          top, west edge              1
+2     broadcast stage A                             top, spine centre           2
+3     broadcast stage B (drives the slice pins)     top, beside each slice      3
+4     fill register, tag match                      slice input                 4
+5     ready register, pick                          slice, pick cluster         5
+6     grant register, head select, macro address    slice                       6
+7     macro output (read at the end of cycle 6)     macro                       7
+8     read register (64 bits), epoch filter         slice                       8
+9     slice output register (drives the slice pins) slice                       9
+10    return register                               top, beside each slice      10
+11    merger buffer, arbitration, credit check      top, south centre           11
+12    refetch output register                       top, south edge             12
+===== ============================================= =========================== =======
+
+The refetch is valid on the pins in cycle 12, so the uncontended latency from
+completion to refetch is 12 cycles, against a limit of 14. The two cycles of
+reserve are kept for the spine, which may need a third broadcast stage if the
+northeast slices cannot be reached in two.
+
+4.2 Inbound spine
+-----------------
+
+Misses, completions, invalidations and release commands take the same number of
+stages from the top to a slice, so that they never pass one another in the
+spine. A value that leaves the top's miss port or is held in ``cpl_q``,
+``inv_q`` or ``release_q`` in cycle n is in the slice's input register in cycle
+n+3.
+
+Only the addressed slice sees a miss, an invalidation or a release as valid.
+Completions go to every slice.
+
+4.3 Miss port and distributor
+-----------------------------
+
+The miss port holds up to two accepted entries (head and second). An entry is
+accepted in cycle c when ``miss_valid`` and ``miss_ready`` are high, and is
+held from cycle c+1.
+
+In every cycle:
+
+1. Each held entry is compared with ``cpl_q``. A match of the tag clears the
+   entry's wait bit. Each held entry is compared with ``inv_q``. A match of the
+   10-bit queue sets the entry's marked bit. The comparison also applies to the
+   head entry as it leaves.
+2. The head entry leaves if it is unmapped (it is dropped and counted) or if
+   the log credit counter of its slice is nonzero (the counter is decremented,
+   and the entry is in the slice's log FIFO three cycles later).
+3. ``miss_ready`` for the next cycle is high when at most one entry is held
+   after this cycle and the core reset is not asserted in the next cycle.
+
+So a completion that is on the pins in cycle c acts on every miss accepted in
+cycle c or earlier, and an invalidation accepted in cycle a marks every miss
+accepted in cycle a or earlier.
+
+Each slice has a log credit counter that starts at ``LOG_CREDITS``. The slice
+raises ``log_credit`` in the cycle after an entry leaves its log FIFO. The top
+holds that pulse for one cycle in a return register and increments the counter
+at the end of that cycle. The round trip is six cycles (leave in n, FIFO in
+n+3, logged at the end of n+3, credit pulse n+4, return register n+5, counter
+usable in n+6), so six credits keep one slice logging at one entry per cycle.
+
+4.4 Slice log stage
+-------------------
+
+Entries from the ``log_`` pins are written into the log FIFO in arrival order.
+In every cycle the slice does the following with its fill register (a
+completion tag), its invalidation register and its release register, which
+hold what the top sent three cycles before:
+
+1. Every log FIFO entry (including the head) whose tag equals the fill tag has
+   its wait bit cleared. Every entry whose queue equals the invalidation's
+   local queue has its marked bit set.
+2. The head entry E of queue q is logged unless ``count[q]`` is 8. If it is 8,
+   the log stage stalls, E stays, and ``overflow`` is high in the next cycle.
+3. Logging writes the token {index, tag, epoch[q], eop} to slot ``tail[q]``
+   (macro tail/2, word q, with the write mask selecting the half), increments
+   ``tail[q]`` and counts the token. If ``count[q]`` is 0 the entry records its
+   tag in ``wait_tag[q]`` and sets ``waiting[q]`` to its wait bit after step 1
+   (a fill of the same cycle already cleared it). An entry to a nonempty queue
+   leaves ``waiting`` and ``wait_tag`` unchanged.
+4. A logged entry whose marked bit is set (after step 1) sets ``guard[q]`` to
+   ``GUARD_LIMIT``.
+
+The token's epoch is the queue's epoch before this cycle's invalidation, so a
+token logged in the same cycle as an invalidation of its queue is retranslated.
+
+4.5 Queue state update
+----------------------
+
+For each queue q, with ``wr`` = 1 when the log stage writes q, ``gr`` = 1 when
+the pick grants q, ``fill`` = 1 when the fill tag is valid and equals
+``wait_tag[q]``, ``rel`` = 1 when a release names q, and ``inv`` = 1 when an
+invalidation names q:
+
+* count' = count + wr − gr.
+* waiting' = 0 if ``rel``. Otherwise, if ``wr`` and count = 0, the entry's
+  wait bit after step 1 of section 4.4. Otherwise waiting and not ``fill``.
+* epoch' = epoch + inv (modulo 8).
+* guard' = ``GUARD_LIMIT`` if ``wr`` with a marked entry. Otherwise, if count =
+  0, guard' = inv when ``wr`` and 0 when not. Otherwise guard' = min(guard +
+  inv, ``GUARD_LIMIT``).
+* ready' = (count' ≠ 0) and not waiting'.
+* head' = head + 1 when the grant register (section 4.7) selects q.
+* tail' = tail + wr.
+
+Note that the guard is cleared one cycle after the count reaches zero, so the
+head select of the last token still sees it.
+
+4.6 Pick
+--------
+
+The pick is a round-robin arbiter over the 128 ready bits. The request vector
+is ready[q] and ``room``, where ``room`` is a register (section 4.9). The
+priority is a thermometer mask with mask[q] = 1 for every q above the last
+granted queue.
+
+1. If any request has its mask bit set, the lowest such queue is granted.
+   Otherwise, if any request is set, the lowest requesting queue is granted.
+2. After a grant of queue g, mask[q] = 1 exactly for q > g. Without a grant the
+   mask is unchanged. After reset the mask is all zeros, so the lowest ready
+   queue goes first.
+3. The grant updates count, ready and mask in the same cycle (section 4.5), so
+   a queue granted in cycle n is seen with its new state in cycle n+1. A
+   queue with one token is never granted twice for it.
+
+The pick has a grant-hold input ``hold``. When ``hold`` is high the request
+vector is the previous grant alone (still qualified by ``room``) and the mask is
+unchanged. ``hold`` is a register loaded with the hold condition and a hold
+enable. The hold condition is the pairable bit of the granted queue, selected
+by the arbiter in parallel with the grant: a queue is pairable when its next
+head slot (head, plus one when the grant register holds it) is even and its
+count is at least two, and the previous cycle was not itself held. The hold
+enable is a register that resets to zero and is never set in the base
+revision. The ECO revision sets it, so that the second token of a ring word is
+taken from the word already read (section 9).
+
+4.7 Read pipeline
+-----------------
+
+==== ====================== ================================================================
+n    pick                   grant of queue q registered at the end of n
+n+1  head select            slot = head[q], forced = (guard[q] = GUARD_LIMIT), macro slot/2
+                            reads word q unless the grant was held, read info registered
+n+2  macro read             the selected macro's 64-bit word is loaded into the read
+                            register, unless the grant was held (the register keeps its word)
+n+3  epoch filter           token = half (slot mod 2) of the read register
+==== ====================== ================================================================
+
+In the filter stage the token leaves with retranslate = 1 when it is forced,
+when its epoch differs from ``epoch[q]``, or when the invalidation register
+names q in the same cycle.
+
+A token written in cycle w is in the word read at the end of cycle r only if
+w < r. Because a queue is granted only with its count already updated, a token
+is never read in the cycle in which it is written.
+
+4.8 Invalidation rule
+---------------------
+
+An invalidation accepted in cycle a marks every token of its queue that was
+logged in cycle a or earlier and leaves the engine after cycle a+K, with K = 1.
+Tokens that leave on the refetch pins in cycles a and a+1 are not marked. The
+rule is met at each place a token can be:
+
+================================= =====================================================
+Place of the token                Comparison
+================================= =====================================================
+miss port                         ``inv_q`` each cycle (section 4.3)
+spine stages A and B              none needed: misses and invalidations move in step
+log FIFO and log stage            slice invalidation register each cycle (section 4.4)
+ring and read pipeline            epoch and guard at the filter (section 4.7)
+filter stage                      slice invalidation register in the same cycle
+output FIFO                       slice invalidation register each cycle
+slice output and return register  merger history at the buffer write
+merger buffer                     ``inv_q`` each cycle, and at the pop
+================================= =====================================================
+
+The guard keeps the 3-bit epoch from aliasing. The guard read at head select
+counts every invalidation of the queue from the token's write up to the pick.
+Between the head select and the filter at most three more invalidations reach
+the queue (in cycles n+1, n+2 and the explicit compare in n+3). A guard below
+``GUARD_LIMIT`` = 5 is at most 4, so a token is at most seven invalidations
+behind at the filter and its epoch cannot wrap back to the queue's.
+
+The merger compares a token as it is written into its buffer with ``inv_q``
+and the ``HISTORY`` = 4 previous values of ``inv_q``. A token held in the
+slice output register in cycle t was compared in the slice with the
+invalidations that ``inv_q`` held up to cycle t−4, and enters the buffer at the
+end of cycle t+1, so ``inv_q`` of cycles t−3 to t+1 are exactly the five values
+compared.
+
+4.9 Output FIFO, room flag and slice credits
+--------------------------------------------
+
+The filter stage's token enters the output FIFO (``OUT_DEPTH`` entries) unless
+the FIFO is empty and the output register is loaded from the filter in the same
+cycle (bypass).
+
+The output register is loaded at the end of cycle t with the FIFO head (or the
+filter's token when the FIFO is empty) when the slice credit counter is
+nonzero, and the counter is decremented. ``out_valid`` is high for exactly one
+cycle per token. Every FIFO entry has its retranslate bit set when the slice
+invalidation register names its queue, including the head as it moves to the
+output register.
+
+The slice credit counter starts at ``OUT_CREDITS``. It is incremented at the
+end of the cycle after ``out_credit`` is high. The top returns one credit for
+each token that leaves the slice's merger buffer. The round trip is seven
+cycles (output register loaded at the end of L, return register L+2, buffer
+L+3, popped at the end of L+3, credit register L+4, spine register L+5, slice
+input register L+6, counter usable in L+7), so seven credits let one slice fill
+its channel.
+
+The room flag for cycle t+1 is high when the FIFO occupancy in cycle t+1 plus
+the tokens picked and not yet filtered in cycle t+1 (valid grant register, read
+info and read register) is at most ``OUT_DEPTH`` − 1. A slice therefore never
+has more tokens in its FIFO and read pipeline than the FIFO holds, and no token
+is dropped. With the FIFO empty and three tokens in the read pipeline the flag
+stays high, so one slice alone picks every cycle.
+
+4.10 Merger and refetch channels
+--------------------------------
+
+Each slice's return register holds the slice's ``out_`` entry one cycle after
+the slice drives it, and writes it into the slice's merger buffer at the end of
+that cycle. An entry is visible in the buffer from the next cycle.
+
+Channel 0 serves slices 0 to 3 (north row) and channel 1 slices 4 to 7 (south
+row). In each cycle in which a channel's credit counter is nonzero and one of
+its four buffers holds an entry, the merger pops the first nonempty buffer in
+round-robin order after the last popped one (after reset, slice order 0, 1, 2,
+3 within the row), loads the refetch output register with the entry and
+decrements the counter. The retranslate bit of the popped entry is also set
+when ``inv_q`` names its queue in that cycle. ``refetchN_valid`` is high for
+one cycle per refetch.
+
+The channel credit counter starts at ``REFETCH_CREDITS``. A credit on the pins
+in cycle c is held in the credit port register in cycle c+1 and increments the
+counter at the end of c+1. The counter never exceeds ``REFETCH_CREDITS``
+(assertion). Credits on the pins while the core reset is asserted are ignored.
+
+A pop in cycle r sends one credit back to the slice: credit register r+1,
+spine register r+2, slice ``out_credit`` pin r+2.
+
+5 Reset, clocks and modes
+=========================
+
+5.1 Core reset
+--------------
+
+``core_rst_n`` passes a two-stage synchronizer and two pipeline registers. The
+internal core reset is asserted in cycle c when ``core_rst_n`` was low at
+rising edge c−3 (the first synchronizer stage samples it at edge c−3, and the
+last pipeline register holds it in cycle c). Every register of the design,
+slices included, takes its reset value at the end of each cycle in which the
+internal reset is asserted. ``miss_ready`` and ``inv_ready`` are low in every
+such cycle, no refetch is valid, and credits on the pins are ignored.
+
+``core_rst_n`` is asynchronous. The testbench changes it at the falling edge of
+``core_clk`` so that the sampling edge is known.
+
+5.2 Clock divider and csr_clk
+-----------------------------
+
+The divider register ``div`` is 0 in cycle c+1 when the core reset was asserted
+in cycle c−1 (the divider is held two cycles after the reset), and otherwise
+toggles every cycle. ``csr_clk`` rises at the end of every cycle in which
+``div`` is 1, because the clock gate passes the core_clk edge that ends that
+cycle. ``csr_phase`` is high in cycle c when ``div`` is 1 in cycle c and the
+CSR block is not in reset in cycle c.
+
+Because the divider stops two cycles after the core reset asserts, at least
+one ``csr_clk`` edge occurs while the CSR block is in reset, so every CSR
+register sees a clocked reset.
+
+5.3 CSR block reset
+-------------------
+
+``csr_rst_n`` passes its own synchronizer and pipeline with the same timing as
+the core reset. The CSR block is in reset in cycle c when the CSR reset is
+asserted in cycle c, or the core reset was asserted in any of cycles c−6 to c.
+That covers the two ``csr_clk`` edges after the divider restarts. If d is
+the first cycle without core reset, ``div`` is 1 in cycles d+2 and d+4, both
+edges reset the CSR block, and the first working edge ends cycle d+6.
+
+A CSR register takes its reset value at a ``csr_clk`` edge that ends a cycle
+in which the CSR block is in reset. The AXI4-Lite outputs ``axil_awready``,
+``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are also
+cleared at a ``csr_clk`` edge when the CSR block will be in reset in the cycle
+that ends the next ``csr_clk`` period (two cycles later), so they are low in
+every ``csr_clk`` period that ends in a reset edge. A CSR reset alone leaves
+``csr_clk`` running and the datapath working.
+
+5.4 Modes
+---------
+
+In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In the ``shift``
+mode both are 1 and core_clk runs at 100 MHz. ``scan_mode`` holds both
+internal resets inactive (it bypasses the synchronizers) and holds the
+``csr_clk`` gate open, so CSR registers shift on core_clk. Every clock gate's
+test enable is ``scan_en``.
+
+6 CSR block timing
+==================
+
+The CSR block runs on ``csr_clk``. Its AXI4-Lite slave handles one write and
+one read at a time.
+
+* A write address is captured at a ``csr_clk`` edge when ``axil_awvalid`` and
+  ``axil_awready`` are high, and ``axil_awready`` falls. Write data is captured
+  alike with ``axil_wvalid`` and ``axil_wready``.
+* At the first edge at which both address and data were already held, the
+  register is written and ``axil_bvalid`` rises (``axil_bresp`` = OKAY).
+* At an edge with ``axil_bvalid`` and ``axil_bready`` high, ``axil_bvalid``
+  falls and ``axil_awready`` and ``axil_wready`` rise.
+* A read address is captured when ``axil_arvalid`` and ``axil_arready`` are
+  high, and ``axil_arready`` falls. At the next edge ``axil_rdata`` is loaded
+  with the register's value and ``axil_rvalid`` rises (``axil_rresp`` = OKAY).
+  At an edge with ``axil_rvalid`` and ``axil_rready`` high, ``axil_rvalid``
+  falls and ``axil_arready`` rises.
+
+A core-domain value read at the ``csr_clk`` edge that ends cycle c is the value
+held in cycle c. A command written at the edge that ends cycle c acts in the
+core domain at the end of cycle c+1. A release written at that edge is held in
+``release_q`` in cycle c+2 and reaches the slice as in section 4.2.
+
+7 Sender rules
+==============
+
+The interface puts these rules on the fetcher. The engine does not check them,
+except that an entry to a full queue stalls the miss path and sets the overflow
+flag instead of losing a token.
+
+1. At most eight tokens of a queue are outstanding (logged and not yet
+   refetched).
+2. A completion for a tag is presented only in a cycle after the miss that
+   carries it was accepted.
+3. Refetch acceptance and credit return never depend on ``miss_ready``.
+4. When a refetched descriptor misses translation again, the fetcher holds it
+   and every later descriptor of that queue until the queue's earlier tokens
+   have all been refetched, then logs them in their original order. Without
+   this rule a re-logged descriptor would be appended behind younger ones.
+
+8 Verification figures
+======================
+
+The testbenches print these figures, which the sign-off limits bound.
+
+========================= ========= =========================================================
+Figure                    Limit     Measured by
+========================= ========= =========================================================
+refetch_rate_milli        ≥ 1,990   top workload, refetches per 1,000 cycles, both rows busy
+max_cpl_latency_cycles    ≤ 14      top latency run, worst uncontended completion to refetch
+log_rate_milli            ≥ 990     slice workload, log writes per 1,000 cycles
+replay_rate_milli         ≥ 990     slice workload, tokens out per 1,000 cycles
+========================= ========= =========================================================
+
+9 ECO revision
+==============
+
+The ECO revision holds a grant for a second cycle when the granted queue's
+next token lies in the same ring word, and takes that token from the word
+already in the read register. The base revision already contains the hold
+masking, the mask hold, the pairable selection and the held-read handling, so
+the ECO only sets the hold enable.
