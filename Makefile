@@ -12,3 +12,6 @@ help:
 -include tools/bench.mk
 -include mk/bench.mk
 -include mk/model.mk
+-include mk/ci.mk
+-include mk/slice_bench.mk
+-include tools/slice_bench.mk

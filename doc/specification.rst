@@ -476,8 +476,113 @@ log_rate_milli            ≥ 990     slice workload, log writes per 1,000 cycle
 replay_rate_milli         ≥ 990     slice workload, tokens out per 1,000 cycles
 ========================= ========= =========================================================
 
-9 ECO revision
-==============
+9 Floorplan
+===========
+
+9.1 Slice
+---------
+
+The slice is sized from its cells. The plan of 24,000 cells at an average of
+about 0.12 um2 gives about 2,900 um2 of cells, and the four macros of 8.36 by
+33.6 um add 1,124 um2. At 54% starting utilization the slice is about 8,300
+um2, laid out as a rectangle of 100 um by 84 um. The measured figure replaces
+this estimate after the first synthesis (runs/).
+
+The macros stand in one row along the far edge (north in the master
+orientation), 33.6 um tall. They form two mirrored pairs whose pin edges face a
+shared channel of at least 10 um, so each pair is 26.7 um wide and the write
+and read wires of both macros of a pair run down one channel. The pick
+cluster (ready, mask and grant registers with the arbiter) sits at the centre
+of the logic area between the macro row and the pins, and the bulk queue state
+lies around it.
+
+All signal pins lie on the spine edge (south in the master orientation), with
+the clock pin at its middle. The pin count is listed in the following table.
+
+=============================== ====== =======
+Group                           In     Out
+=============================== ====== =======
+clk, rst_n, scan_en             3
+scan_in, scan_out               4      4
+log_ and log_credit             39     1
+fill_, inv_, release_           29
+inspect_                        7      23
+out_ and out_credit             1      38
+overflow                               1
+total                           83     67
+=============================== ====== =======
+
+The 150 pins need 0.67 um of edge each on a 100 um edge, well above the M4
+and M5 track pitch. The slice routes on M1 to M6, with M6 straps as its supply
+pins.
+
+9.2 Top
+-------
+
+The top places the slices in two rows of four around a horizontal spine. The
+north row is placed R0 and the south row MX, so every slice faces the spine.
+Four slices of 100 um with three channels of at most 12 um take 436 um, and two
+rows of 84 um with a 37 um spine take 205 um, so the outline is about 450 um by
+205 um (2.2:1).
+
+Completion and invalidation pins are on the west edge at spine height,
+fetcher pins on the south edge at the middle channel, AXI4-Lite pins and
+``csr_phase`` on the north edge at the middle channel, clock and reset pins at
+the southwest corner, and scan pins on the east edge. The top routes on M1 to
+M7 and uses M7 over the slices to reach its north and south pins. M8 and M9
+carry power.
+
+The broadcast spine has stage A at the spine centre and one stage B register
+set beside each slice's pins. The merger sits at the south end of the middle
+channel, beside the refetch pins, and each slice's return register sits beside
+its pins.
+
+10 Clock tree
+=============
+
+``core_clk`` enters at the southwest corner. The top's tree is a trunk on
+upper layers with a non-default rule from the pin to the spine centre, then a
+balanced tree along the spine to the eight slice clock pins and the spine's own
+register groups. The ``csr_clk`` gate sits beside the CSR block at the spine
+centre.
+
+The insertion budget at SS is 600 ps to every ``core_clk`` register, about 400
+ps in the top and 200 ps in the slice, and 700 ps to every ``csr_clk``
+register, divider and gate included. Skew within ``core_clk`` is at most 100
+ps across the hierarchy. The northeast slice is about 430 um of trunk from the
+corner pin, which is the main risk to the insertion budget. The project's own
+scripts measure insertion and skew on flat timing, because sign-off counts the
+registers of one level only.
+
+11 Power
+========
+
+Each slice has M1 rails and M5 and M6 straps, whose M6 straps are its supply
+pins, with straps over the macros reaching their M4 pins. The top has an M8 and
+M9 mesh and M7 straps down to the slice pins. Each macro counts as 2.5 mW.
+
+The supply is 0.7 V, so the 3% static IR-drop limit is 21 mV per rail. It is
+split between the levels because their drops add: 0.5% (3.5 mV) in a slice
+and 2.5% (17.5 mV) at the top, because most of the drop lies in the top's mesh.
+
+The top is fed from a bump grid that is fixed before the grid is designed.
+VDD bumps lie on a 50 um by 50 um grid starting at (25 um, 25 um) from the
+southwest corner, and VSS bumps on the same grid shifted by 25 um in x. Each
+bump is a 16 um square pad on M9, modelled as four feed points on the M9 straps
+under the pad. That gives 36 bumps of each rail over the 450 um by 205 um die.
+
+12 Scan and clock gating
+========================
+
+Every functional register is a scan flop (SDFH, QN output) except the first
+stage of each synchronizer. Clock gates are ICG cells behind the
+``txr_clock_gate`` wrapper with the test enable on ``scan_en``. Each slice has
+four chains of about equal length, stitched by location. The top connects
+``scan_in[k]`` through its own flops of chain k, then slice k's chains 0 to 3
+in series, to ``scan_out[k]``. No chain ends on a synchronizer's first stage.
+
+13 ECO revision
+===============
 
 The ECO revision holds a grant for a second cycle when the granted queue's
 next token lies in the same ring word, and takes that token from the word

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Runs the integration steps and counts the results
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  mkdir -p build/ci
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Sign-off groups that need only the sources
+step signoff-slice-function signoff run signoff/txr_slice.toml --only lock,design,bench,mutants
+step signoff-top-function   signoff run signoff/txr_top.toml --only lock,design,bench,mutants
+
+# Flow through global placement, equivalence and early checks
+step flow-slice             make ci-flow
+step equiv-slice            make equiv-slice
+step early-slice            make early-slice
+step early-top              make early-top
+
+# Floorplan and scan targets, and the check failing on a bad input
+step floorplan-slice        make check-floorplan
+step floorplan-bad-input    make check-floorplan-fail
+
+echo "${failures[*]:+failed steps: ${failures[*]}}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

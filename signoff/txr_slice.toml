@@ -1,0 +1,35 @@
+# ============================================================================
+# txr_slice.toml  Sign-off configuration of the slice
+# ============================================================================
+
+include = "signoff/txr_slice.limits.toml"
+design  = "designs/txr_slice.json"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/txr_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/txr_slice.shift.sdc"]
+
+# ============================================================================
+# Ring macro
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
