@@ -40,6 +40,8 @@ Cycle c is the core_clk period that begins at rising edge c. A register "holds
 X in cycle c" when its output is X during that period. A value computed in
 cycle c is loaded at the end of cycle c and held in cycle c+1. A pin handshake
 (valid and ready both high) in cycle c transfers at the edge that ends cycle c.
+A data output (``out_data``, ``refetchN_data``, ``axil_rdata``) keeps its last
+value while its valid is low, and is zero after reset.
 
 1.2 Parameters
 --------------
@@ -252,7 +254,8 @@ by the arbiter in parallel with the grant: a queue is pairable when its next
 head slot (head, plus one when the grant register holds it) is even and its
 count is at least two, and the previous cycle was not itself held. The hold
 enable is a register that resets to zero and is never set in the base
-revision. The ECO revision sets it, so that the second token of a ring word is
+revision (its next value is its own value). "Not itself held" means that
+``hold`` is low in the cycle of the pick. The ECO revision sets it, so that the second token of a ring word is
 taken from the word already read (section 9).
 
 4.7 Read pipeline
@@ -377,6 +380,11 @@ slices included, takes its reset value at the end of each cycle in which the
 internal reset is asserted. ``miss_ready`` and ``inv_ready`` are low in every
 such cycle, no refetch is valid, and credits on the pins are ignored.
 
+``miss_ready``, ``inv_ready`` and ``refetchN_valid`` are loaded with the
+reset of the next cycle, so they are low in the first reset cycle and
+``miss_ready`` and ``inv_ready`` are high in the first cycle after it. A pop of
+the merger in the cycle before the reset still loads the refetch data register.
+
 ``core_rst_n`` is asynchronous. The testbench changes it at the falling edge of
 ``core_clk`` so that the sampling edge is known.
 
@@ -409,8 +417,14 @@ in which the CSR block is in reset. The AXI4-Lite outputs ``axil_awready``,
 ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are also
 cleared at a ``csr_clk`` edge when the CSR block will be in reset in the cycle
 that ends the next ``csr_clk`` period (two cycles later), so they are low in
-every ``csr_clk`` period that ends in a reset edge. A CSR reset alone leaves
-``csr_clk`` running and the datapath working.
+every ``csr_clk`` period that ends in a reset edge. Their reset value is 0,
+so ``axil_awready``, ``axil_wready`` and ``axil_arready`` rise at the first
+working edge and the first transfer can complete at the edge after it. A CSR
+reset alone leaves ``csr_clk`` running and the datapath working.
+
+The CSR registers (``INSPECT_QUEUE``, the read data and the AXI4-Lite state)
+are reset by the CSR block reset. The counters and ``STATUS`` flags are core
+registers and are reset by the core reset only.
 
 5.4 Modes
 ---------
@@ -434,14 +448,31 @@ one read at a time.
   register is written and ``axil_bvalid`` rises (``axil_bresp`` = OKAY).
 * At an edge with ``axil_bvalid`` and ``axil_bready`` high, ``axil_bvalid``
   falls and ``axil_awready`` and ``axil_wready`` rise.
+* After every working edge ``axil_awready`` is high when no write address is
+  held and no write response is pending, ``axil_wready`` likewise for write
+  data, and ``axil_arready`` when no read address is held and no read data is
+  pending. They are therefore high after the first working edge.
 * A read address is captured when ``axil_arvalid`` and ``axil_arready`` are
   high, and ``axil_arready`` falls. At the next edge ``axil_rdata`` is loaded
   with the register's value and ``axil_rvalid`` rises (``axil_rresp`` = OKAY).
   At an edge with ``axil_rvalid`` and ``axil_rready`` high, ``axil_rvalid``
   falls and ``axil_arready`` rises.
 
+The full 12-bit address is decoded, so an unaligned address is unused.
+
 A core-domain value read at the ``csr_clk`` edge that ends cycle c is the value
-held in cycle c. A command written at the edge that ends cycle c acts in the
+held in cycle c. The counters change at the end of the cycle of their event:
+``MISS_COUNT`` at the end of a handshake cycle, ``REFETCH_COUNT`` and
+``RETRANSLATE_COUNT`` at the end of each cycle in which a ``refetchN_valid`` is
+high, and ``UNMAPPED_COUNT`` and ``STATUS.unmapped`` at the end of the cycle in
+which the entry is dropped. A slice's ``overflow`` pin high in cycle t is held
+in a return register in cycle t+1 and sets ``STATUS.overflow`` at the end of
+t+1. ``INSPECT_STATE`` is the slice's ``inspect_state`` register of the slice
+that ``INSPECT_QUEUE`` selects, with no further register in the top, so a read
+at the edge that ends cycle c returns the state of cycle c−1.
+
+CONTROL, the ``STATUS`` clear and RELEASE act exactly once, at the end of
+cycle c+1, for a write at the edge that ends cycle c. A command written at the edge that ends cycle c acts in the
 core domain at the end of cycle c+1. A release written at that edge is held in
 ``release_q`` in cycle c+2 and reaches the slice as in section 4.2.
 

@@ -31,6 +31,7 @@ package txr_pkg;
   localparam int COUNT_BITS      = 4;
   localparam int SLOT_BITS       = 3;
   localparam int GLOBAL_QUEUE_BITS = 10;
+  localparam int SLICE_BITS      = 3;
 
   localparam int MISS_BITS       = 40;
   localparam int TOKEN_BITS      = 32;
@@ -38,6 +39,15 @@ package txr_pkg;
   localparam int OUT_BITS        = 37;
   localparam int REFETCH_BITS    = 40;
   localparam int INSPECT_BITS    = 23;
+
+  // ==========================================================================
+  // Slice counters and pointers
+  // ==========================================================================
+  localparam int BANK_BITS        = 2;
+  localparam int LOG_USED_BITS    = 3;
+  localparam int OUT_POINTER_BITS = 2;
+  localparam int OUT_USED_BITS    = 3;
+  localparam int CREDIT_BITS      = 3;
 
   // ==========================================================================
   // Registers

@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.sv  Behavioural clock gate for Verilator smoke runs
+// ============================================================================
+
+// The kit's model of this cell is built from UDPs, which Verilator does not
+// simulate. The four-state simulator takes the kit's model instead.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
