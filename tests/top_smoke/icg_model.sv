@@ -1,0 +1,23 @@
+// ============================================================================
+// icg_model.sv  Behavioural clock gate for the smoke test
+// ============================================================================
+
+// Stands in for the kit's cell model, whose UDPs the open simulator lacks
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
