@@ -15,3 +15,5 @@ help:
 -include mk/ci.mk
 -include mk/slice_bench.mk
 -include tools/slice_bench.mk
+-include tools/checks.mk
+-include mk/checks.mk
