@@ -469,7 +469,10 @@ which the entry is dropped. A slice's ``overflow`` pin high in cycle t is held
 in a return register in cycle t+1 and sets ``STATUS.overflow`` at the end of
 t+1. ``INSPECT_STATE`` is the slice's ``inspect_state`` register of the slice
 that ``INSPECT_QUEUE`` selects, with no further register in the top, so a read
-at the edge that ends cycle c returns the state of cycle c−1.
+at the edge that ends cycle c returns the state of cycle c−1. The local queue
+of ``INSPECT_QUEUE`` reaches the slice through a register beside its pins, so
+the queue shown in cycle c−1 is the one that ``INSPECT_QUEUE`` named in cycle
+c−2.
 
 CONTROL, the ``STATUS`` clear and RELEASE act exactly once, at the end of
 cycle c+1, for a write at the edge that ends cycle c. A command written at the edge that ends cycle c acts in the

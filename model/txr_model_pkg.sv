@@ -609,6 +609,7 @@ package txr_model_pkg;
     bit [11:0]                  aw_addr, ar_addr;
     bit [31:0]                  w_data;
     bit [GLOBAL_QUEUE_BITS-1:0] inspect_queue;
+    bit [QUEUE_BITS-1:0]        inspect_spine;
 
     function new(int refetch_credits = REFETCH_CREDITS);
       credit_limit = refetch_credits;
@@ -1017,7 +1018,7 @@ package txr_model_pkg;
       pins.inv_queue     = stage_b.inv_queue[6:0];
       pins.release_valid = stage_b.release_valid && int'(stage_b.release_queue[9:7]) == slice;
       pins.release_queue = stage_b.release_queue[6:0];
-      pins.inspect_queue = inspect_queue[6:0];
+      pins.inspect_queue = inspect_spine;
       pins.out_credit    = credit_spine[slice];
       return pins;
     endfunction
@@ -1032,6 +1033,9 @@ package txr_model_pkg;
         from_slice[s] = slices[s].outputs();
         to_slice[s]   = slice_pins(s);
       end
+
+      // Inspect selection beside each slice
+      inspect_spine = core_reset ? '0 : inspect_queue[QUEUE_BITS-1:0];
 
       // CSR block
       written = '0;

@@ -235,6 +235,17 @@ module txr_top #(
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     logic [SLICE_CHAINS-1:0] chain_in;
     logic [SLICE_CHAINS-1:0] chain_out;
+    logic [QUEUE_BITS-1:0]   inspect_queue_q;
+
+    // The inspect selection crosses the die from the CSR block, so it is
+    // registered beside the slice like the broadcast stage B.
+    always_ff @(posedge core_clk) begin
+      if (side_reset[k]) begin
+        inspect_queue_q <= '0;
+      end else begin
+        inspect_queue_q <= inspect_queue;
+      end
+    end
 
     // Four chains of the slice in series behind the top's chain k
     assign chain_in    = {chain_out[SLICE_CHAINS-2:0], scan_in[k]};
@@ -255,7 +266,7 @@ module txr_top #(
       .inv_queue     (slice_inv_queue[k]),
       .release_valid (slice_release_valid[k]),
       .release_queue (slice_release_queue[k]),
-      .inspect_queue (inspect_queue),
+      .inspect_queue (inspect_queue_q),
       .inspect_state (slice_inspect_state[k]),
       .out_valid     (slice_out_valid[k]),
       .out_data      (slice_out_data[k]),

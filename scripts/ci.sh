@@ -40,6 +40,15 @@ step early-top              make early-top
 step floorplan-slice        make check-floorplan
 step floorplan-bad-input    make check-floorplan-fail
 
+# Own checks, each also on its bad input
+step reset-rtl              make check-reset
+step reset-bad-input        make check-reset-fail
+step reset-netlist          make check-reset-netlist
+step scan-shift-slice       make scan-shift-slice
+step scan-shift-bad-input   make scan-shift-fail
+step slvt                   make check-slvt
+step slvt-bad-input         make check-slvt-fail
+
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
