@@ -1,0 +1,65 @@
+# ============================================================================
+# config.mk  Layout settings of the top txr_top
+# ============================================================================
+
+FLOW_PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE_VIEWS   = $(FLOW_BUILD)/txr_slice/views
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = txr_top
+export DESIGN_NICKNAME = txr_top
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/txr_top/synth/txr_top.v
+export SDC_FILE            = $(FLOW_PROJECT)/constraints/txr_top.func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# The slices are placed as blocks, by the views written from the placed
+# slice.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/txr_slice.lef
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/txr_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/txr_slice_fast.lib
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/txr_slice_slow.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# The platform sets its own list after this file, so override is needed.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# 8328 sites by 760 rows. The core lies 20 sites and 4 rows inside the die.
+export DIE_AREA            = 0 0 449.712 205.200
+export CORE_AREA           = 1.080 1.080 448.632 204.120
+export MACRO_PLACEMENT_TCL = $(FLOW_PROJECT)/flow/top_macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(FLOW_PROJECT)/flow/tapcell.tcl
+export PDN_TCL             = $(FLOW_PROJECT)/flow/top_pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export POST_FLOORPLAN_TCL            = $(FLOW_PROJECT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_PROJECT)/flow/top_scan_stitch.tcl
+export SCAN_CHAIN_COUNT              = 8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_PROJECT)/flow/top_pins.tcl
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(FLOW_PROJECT)/flow/report_placement.tcl
