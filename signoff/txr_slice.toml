@@ -17,6 +17,18 @@ name = "shift"
 sdc  = ["constraints/txr_slice.shift.sdc"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+# Every slice pin faces a register of the top placed beside it, so 300 ps of
+# each cycle lie outside the slice in both modes.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+# ============================================================================
 # Ring macro
 # ============================================================================
 [[macro]]
