@@ -17,3 +17,9 @@ help:
 -include tools/slice_bench.mk
 -include tools/checks.mk
 -include mk/checks.mk
+-include tools/equiv.mk
+-include mk/equiv.mk
+-include tools/early.mk
+-include mk/early.mk
+-include tools/flat.mk
+-include mk/flat.mk

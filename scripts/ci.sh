@@ -33,8 +33,10 @@ step signoff-top-function   signoff run signoff/txr_top.toml --only lock,design,
 # Flow through global placement, equivalence and early checks
 step flow-slice             make ci-flow
 step equiv-slice            make equiv-slice
+step equiv-bad-input        make equiv-slice-fail
 step early-slice            make early-slice
 step early-top              make early-top
+step equiv-top              make equiv-top
 
 # Floorplan and scan targets, and the check failing on a bad input
 step floorplan-slice        make check-floorplan
@@ -48,6 +50,7 @@ step scan-shift-slice       make scan-shift-slice
 step scan-shift-bad-input   make scan-shift-fail
 step slvt                   make check-slvt
 step slvt-bad-input         make check-slvt-fail
+step ir-sum-bad-input       make ir-sum-fail
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
