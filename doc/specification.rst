@@ -499,13 +499,16 @@ flag instead of losing a token.
 8 Verification figures
 ======================
 
-The testbenches print these figures, which the sign-off limits bound.
+The testbenches print these figures, which the sign-off limits bound (the
+sign-off command names them ``bench_refetch_rate_milli``,
+``bench_max_cpl_latency_cycles``, ``bench_log_rate_milli`` and
+``bench_replay_rate_milli``).
 
 ========================= ========= =========================================================
 Figure                    Limit     Measured by
 ========================= ========= =========================================================
 refetch_rate_milli        ≥ 1,990   top workload, refetches per 1,000 cycles, both rows busy
-max_cpl_latency_cycles    ≤ 14      top latency run, worst uncontended completion to refetch
+cpl_latency_cycles        ≤ 14      top latency run, worst uncontended completion to refetch
 log_rate_milli            ≥ 990     slice workload, log writes per 1,000 cycles
 replay_rate_milli         ≥ 990     slice workload, tokens out per 1,000 cycles
 ========================= ========= =========================================================
