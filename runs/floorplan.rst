@@ -54,16 +54,19 @@ escape routes of 2 x 209 signal pins, so it was set to 12 um against the
 least of 10 um: over its 33.6 um height M3 and M5 give about 580 vertical
 tracks for 418 nets, and the cells in it have room for the hold buffers of
 the bank inputs. The row's y is rounded down to a multiple of the M4 pitch
-(0.048 um), which puts the banks' M4 pins on track, and the inner banks' x
-are rounded to the site grid away from the channel. The places are given in
-the following table.
+(0.048 um), which puts the banks' M4 pins on track. The inner banks' x are
+first rounded to the site grid away from the channel, and then moved to the
+nearest place where their pin edges have the same phase of the M3 and M5
+tracks as the outer banks' edges. On the site grid alone, detailed routing
+could not reach their pins cleanly (run slice-route-1). The places are given
+in the following table.
 
 ======================  ======  ==============  ============================
 Bank                    Orient  Lower left, um  Pin edge faces
 ======================  ======  ==============  ============================
-u_ring_memory.u_bank_0  MY      1.080, 50.880   channel of 12.05 um, east
-u_ring_memory.u_bank_1  R0      21.492, 50.880  the same channel, west
-u_ring_memory.u_bank_2  MY      71.820, 50.880  channel of 12.01 um, east
+u_ring_memory.u_bank_0  MY      1.080, 50.880   channel of 12.04 um, east
+u_ring_memory.u_bank_1  R0      21.484, 50.880  the same channel, west
+u_ring_memory.u_bank_2  MY      71.784, 50.880  channel of 12.04 um, east
 u_ring_memory.u_bank_3  R0      92.188, 50.880  the same channel, west
 ======================  ======  ==============  ============================
 
@@ -84,8 +87,10 @@ middle of that edge (x = 50.814 um). Data inputs take the west half and data
 outputs the east half, with 2 um free on each side of the clock, and the
 scan pins may go anywhere on the edge, so that each lands beside the end of
 its chain. Signals route on M2 to M6. The supply has M1 rails doubled on
-M2, M5 straps and M6 straps, both 5.4 um apart. The M6 straps are the supply
-pins, and the M5 straps run on over the banks onto their M4 supply pins.
+M2, M5 straps 2.7 um apart and M6 straps 5.4 um apart. The M6 straps are the
+supply pins. Over the banks the M5 straps stand 1.08 um apart and drop onto
+the banks' M4 supply pins, and the rows stop 2.1 um below the banks (runs
+slice-route-3 and slice-route-4).
 
 2.5 Scan
 --------
@@ -179,6 +184,6 @@ Slice routing          M2 to M6, M7 free for the top
 Top outline            449.712 x 205.200 um, slices in two rows of four
 Top routing            M2 to M7, M8 and M9 for the supply
 Slice views            ``build/flow/txr_slice/views``, LEF and Liberty at
-                       the slow and fast corners, written from the placed
-                       slice
+                       the slow, typical and fast corners, written from the
+                       routed slice
 =====================  =====================================================

@@ -3,3 +3,26 @@ slice-synth-1,2026-12-21,txr_slice,synthesis,13,,,,,4464.5,66cfda5,"24045 cells 
 slice-place-1,2026-12-21,txr_slice,place,13.4,0.0,0.6,,,5017.0,66cfda5,"ideal clocks, hold at the fast corner, area with the banks"
 top-synth-1,2026-12-21,txr_top,synthesis,3,,,,,1835.6,66cfda5,"10926 cells with 8 slices, estimated slack, area without slices"
 top-place-1,2026-12-21,txr_top,place,-78.3,-228.7,15.4,,,2519.5,66cfda5,"misses on inspect_queue into the slices, ideal clocks, area without slices"
+slice-route-1,2026-12-21,txr_slice,cts,35.5,0.0,12.0,,,,fd78c55,"bank clock pins on a buffer each, placement parasitics"
+slice-route-1,2026-12-21,txr_slice,global route,27.3,0.0,12.1,34,,5104.0,fd78c55,"overflow over the adjusted capacity only, at the pick region's north edge"
+slice-route-1,2026-12-21,txr_slice,detailed route,,,,,554,5104.0,fd78c55,"failed: markers at the pin edges of the inner banks, off the outer banks' track phase"
+slice-route-2,2026-12-21,txr_slice,place,-2.6,-4.6,0.6,,,5018.0,fd78c55,"inner banks moved onto the outer banks' track phase, ideal clocks"
+slice-route-2,2026-12-21,txr_slice,cts,40.4,0.0,12.0,,,5080.0,fd78c55,"mean register clock arrival 196.9 ps at SS, placement parasitics"
+slice-route-2,2026-12-21,txr_slice,global route,29.8,0.0,12.0,20,,5113.0,fd78c55,"overflow over the adjusted capacity only, free tracks on every edge"
+slice-route-2,2026-12-21,txr_slice,final,49.4,0.0,11.8,,0,5113.0,fd78c55,"extracted; sign-off setup +66.8 ps and hold +11.3 ps"
+top-place-2,2026-12-21,txr_top,place,61.1,0.0,15.5,,,2345.0,fd78c55,"inspect stage beside each slice, routed slice views, ideal clocks; +55.8 ps on the placed views; area without slices, taps and fill"
+top-clock-tree-1,2026-12-21,txr_top,cts,6.2,,-142.7,,,,fd78c55,"failed: placed slice views with 1696 fF clock pins, slice pins at 729 ps, 4252 hold buffers"
+top-clock-tree-2,2026-12-21,txr_top,cts,47.7,0.0,10.0,,,,fd78c55,"one register root, gated registers 127 ps after the plain ones, 2749 hold buffers"
+top-clock-tree-3,2026-12-21,txr_top,cts,37.0,0.0,10.1,,,2515.5,fd78c55,"gate root of its own, three branches balanced, core_clk spread 46.5 ps at SS, 896 hold buffers"
+top-route-1,2026-12-21,txr_top,cts,63.9,0.0,10.0,,,2515.5,fd78c55,"trunk rule of double spacing alone, core_clk spread 45.1 ps at SS"
+top-route-1,2026-12-21,txr_top,global route,96.5,0.0,10.4,17,,3086.5,fd78c55,"overflow over the adjusted capacity only; 5039 buffers on nets over the slices, 1248 hold buffers"
+top-route-1,2026-12-21,txr_top,detailed route,,,,,0,3086.5,fd78c55,"0 markers, slice GDS merged"
+top-route-1,2026-12-21,txr_top,final,112.2,0.0,10.4,,0,3086.5,fd78c55,"extracted; flat timing setup +33.5 ps, hold +10.4 ps at FF, skew 48.5 ps, insertion 492.5 ps"
+slice-route-3,2026-12-21,txr_slice,place,24.8,0.0,0.8,,,,fd78c55,"dense M5 straps over the banks, rows 2.1 um below them, ideal clocks"
+slice-route-3,2026-12-21,txr_slice,cts,34.9,0.0,12.0,,,,fd78c55,"mean register clock arrival 191.5 ps at SS, placement parasitics"
+slice-route-3,2026-12-21,txr_slice,global route,27.2,0.0,,6,,,fd78c55,"overflow over the adjusted capacity only"
+slice-route-3,2026-12-21,txr_slice,final,39.8,0.0,10.2,,0,5160.0,fd78c55,"extracted; sign-off drop on VSS 3.54 mV at a bank clock buffer, over the 3.5 mV limit"
+slice-route-4,2026-12-21,txr_slice,place,1.6,0.0,0.7,,,5017.0,fd78c55,"core M5 straps at 2.7 um, ideal clocks"
+slice-route-4,2026-12-21,txr_slice,cts,36.5,0.0,12.1,,,5108.0,fd78c55,"bank clock buffers under strap pairs, mean register clock arrival 178.8 ps at SS"
+slice-route-4,2026-12-21,txr_slice,global route,30.2,0.0,12.1,10,,5137.0,fd78c55,"overflow over the adjusted capacity only"
+slice-route-4,2026-12-21,txr_slice,final,26.7,0.0,10.2,,0,5137.0,fd78c55,"extracted; sign-off setup +58.5 ps, hold +9.5 ps, drop 1.90 mV"

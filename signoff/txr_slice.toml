@@ -6,6 +6,23 @@ include = "signoff/txr_slice.limits.toml"
 design  = "designs/txr_slice.json"
 
 # ============================================================================
+# Files
+# ============================================================================
+[files]
+synth = "build/flow/txr_slice/synth/txr_slice.v"
+def   = "build/flow/txr_slice/results/asap7/txr_slice/base/6_final.def"
+gds   = "build/flow/txr_slice/results/asap7/txr_slice/base/6_final.gds"
+
+# ============================================================================
+# Power
+# ============================================================================
+# The supplies are fed over the slice's own pins, its M6 straps, as the top
+# feeds them from its M7 straps.
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]

@@ -38,13 +38,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Floorplan
 # ----------------------------------------------------------------------------
 # A core of 1842 sites by 309 rows, 20 sites and 4 rows inside the die.
+# The rows stop 2.1 um below the banks, so that the last rail under them
+# lies under the core straps, which end 2 um short of the bank grid.
 export DIE_AREA            = 0 0 101.628 85.590
 export CORE_AREA           = 1.080 1.080 100.548 84.510
-export MACRO_PLACEMENT_TCL = $(FLOW_PROJECT)/flow/slice_macros.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_PROJECT)/flow/slice_bank_row.tcl
 export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
+export MACRO_ROWS_HALO_Y   = 2.1
 export TAPCELL_TCL         = $(FLOW_PROJECT)/flow/tapcell.tcl
-export PDN_TCL             = $(FLOW_PROJECT)/flow/slice_pdn.tcl
+export PDN_TCL             = $(FLOW_PROJECT)/flow/slice_grid.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export IO_PLACER_H         = M4

@@ -1,0 +1,33 @@
+name,figure,value
+txr_slice,bench_log_rate_milli,1000
+txr_slice,bench_replay_rate_milli,1000
+txr_slice,cell_area_um2,3969.74
+txr_slice,core_area_um2,8298.62
+txr_slice,die_area_um2,8698.34
+txr_slice,excepted_endpoints,0
+txr_slice,exceptions,2
+txr_slice,hold_slack_ns,0.009486
+txr_slice,period_ns,1
+txr_slice,power_mw,39.1612
+txr_slice,setup_slack_ns,0.05848
+txr_slice,synth_cells,24041
+txr_slice,timed_endpoints,20294
+txr_slice,wire_length_um,188201
+txr_top,bench_busy_end_ns,5106
+txr_top,bench_busy_start_ns,4106
+txr_top,bench_cpl_latency_cycles,12
+txr_top,bench_cycles,6531
+txr_top,bench_refetch_rate_milli,2000
+txr_top,cell_area_um2,3086.48
+txr_top,core_area_um2,90871
+txr_top,die_area_um2,92280.9
+txr_top,excepted_endpoints,24
+txr_top,exceptions,10
+txr_top,hold_slack_ns,0.010668
+txr_top,max_delays_ns,1
+txr_top,period_ns,1
+txr_top,power_mw,316.237
+txr_top,setup_slack_ns,0.113481
+txr_top,synth_cells,11102
+txr_top,timed_endpoints,17159
+txr_top,wire_length_um,198986
