@@ -1,0 +1,222 @@
+=================================
+Blencathra-TXR Verification
+=================================
+
+1 Testbenches
+=============
+
+Each of the two levels of Blencathra-TXR has its own self-checking testbench.
+A testbench drives every input pin at the falling edge of the clock and
+compares every output pin with the cycle-exact reference model of
+``model/txr_model_pkg.sv`` in every cycle after reset, whether the output is
+valid or not. Any difference fails the run. Each testbench also keeps its own
+scoreboard of the tokens of every queue, which checks order, the invalidation
+rule of the Blencathra-TXR Specification (section 4.8) and the credits
+independently of the model.
+
+The testbenches are listed in the following table.
+
+=========== ====================== =============== ===== ==========================================
+Level       Testbench              Model           Runs  Own checks besides the model
+=========== ====================== =============== ===== ==========================================
+txr_top     ``tb/txr_top_tb.sv``   txr_top_model   10    token order per queue, invalidation rule,
+                                                         sender rules 1, 2 and 4, channel credits,
+                                                         reset and ``csr_phase`` timing, registers
+txr_slice   ``tb/txr_slice_tb.sv`` txr_slice_model 9     token order per queue, invalidation
+                                                         marking, slice credits, room flag, pick
+                                                         latency and rotation, queue state
+=========== ====================== =============== ===== ==========================================
+
+The runs are the ``plusargs`` entries of ``designs/txr_top.json`` and
+``designs/txr_slice.json``. ``make bench-top`` and ``make bench-slice`` run
+them in Verilator, as the sign-off command does. A run passes when its last
+line is ``BENCH PASS``, and each run has a cycle watchdog.
+
+2 Runs
+======
+
+2.1 Top
+-------
+
+The runs of the top testbench are listed in the following table. The cycles
+are from the logs of ``make bench-top``, and the seconds are the wall time of
+each run of its Verilator build, one run at a time. All ten runs take 16.6 s
+against the limit of 40 s.
+
+========================== ====== ======= ===================================================
+Run                        Cycles Seconds Content
+========================== ====== ======= ===================================================
+test=workload               6,525     3.0 every queue code with three tokens and full rings
+                                          in 24 queues per slice, then both channels busy
+test=latency,seed=1           911     0.5 one waiting token at a time in each slice
+test=core_reset,seed=1      1,345     0.7 core reset with eight refetches held, a write half
+                                          done and credits on the pins, then a short reset
+test=csr_reset,seed=1         703     0.4 three CSR resets with a write address, read data
+                                          and a write response pending
+test=overflow,seed=1          735     0.4 ninth token stall and ``STATUS``, release of a
+                                          lost completion, release of one queue per slice
+test=invalidate,seed=1      7,179     3.6 invalidation against every stage, guard wrap and
+                                          guard 4, merger wait, misses again, 1,024
+                                          retranslations
+test=backpressure,seed=1    5,777     2.8 north row with withheld credits, merger buffer
+                                          compares at the write, while waiting and at the pop
+test=random,seed=1          3,587     1.8 random traffic, invalidations, misses again,
+                                          overflow, withheld credits and register accesses
+test=random,seed=2          3,515     1.8 as seed 1
+test=random,seed=3          3,415     1.7 as seed 1
+========================== ====== ======= ===================================================
+
+The index of each queue starts at a spread value and the testbench allocates
+completion tags with an odd stride, so every index and tag bit of the
+datapath takes both values.
+
+2.2 Slice
+---------
+
+The runs of the slice testbench are listed in the following table, measured
+as in section 2.1 on the build of ``make bench-slice``. All nine runs take
+5.1 s.
+
+========================== ====== ======= ===================================================
+Run                        Cycles Seconds Content
+========================== ====== ======= ===================================================
+test=workload              10,581     0.5 one entry per cycle over every queue, log and
+                                          replay rates
+test=backpressure           9,234     0.4 withheld slice credits, ring counts against the
+                                          tokens in flight
+test=pick                   1,649     0.1 latencies, back to back tokens, round-robin wrap,
+                                          full queue stall
+test=epoch                 31,408     1.4 guard and epoch against the ring and read pipeline,
+                                          marked entries, guard of every queue across a reset
+test=release                  532   < 0.1 release against waiting, empty and logging queues
+test=eco_hold               1,052     0.1 rotation with the hold enable off
+test=random,seed=1         20,046     0.9 random traffic with a reset in the middle
+test=random,seed=2         20,075     0.9 as seed 1
+test=random,seed=3         20,406     0.9 as seed 1
+========================== ====== ======= ===================================================
+
+3 Figures
+=========
+
+The figures of the Blencathra-TXR Specification (section 8) are listed in
+the following table, from the runs of section 2.
+
+======================= ======= ======== ============================
+Figure                  Value   Limit    Run
+======================= ======= ======== ============================
+refetch_rate_milli      2,000   ≥ 1,990  top, test=workload
+cpl_latency_cycles      12      ≤ 14     top, test=latency,seed=1
+log_rate_milli          1,000   ≥ 990    slice, test=workload
+replay_rate_milli       1,000   ≥ 990    slice, test=workload
+======================= ======= ======== ============================
+
+4 Coverage
+==========
+
+Coverage is measured by the sign-off command over all runs of a testbench
+(``signoff run ... --only design,bench,coverage``). The results are listed in
+the following table, with the number of lines and branches in parentheses.
+
+=========== ============== =============== =====================================
+Level       Lines          Branches        Run
+=========== ============== =============== =====================================
+txr_top     100 % (533)    100 % (173)     ``build/signoff/bench_txr_top``
+txr_slice   100 % (246)    100 % (88)      ``build/signoff/bench_txr_slice``
+=========== ============== =============== =====================================
+
+5 Mutants
+=========
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic. At least 26 and 14 of them must be caught. The top's draw leaves the
+slice out, because the slice is mutated under its own testbench. The results
+with the testbenches of this document are listed in the following table.
+
+=========== ======== ============= ============= ========================================
+Level       Draw     All           Control       Run (``signoff run ... --only mutants``)
+=========== ======== ============= ============= ========================================
+txr_top     default  30 of 30      19 of 20      ``build/signoff/mutants_txr_top_v2``
+txr_top     seed 2   29 of 30      19 of 20      ``build/signoff/mutants_txr_top_seed2_v2``
+txr_slice   default  30 of 30      20 of 20      ``build/signoff/mutants_txr_slice``
+txr_slice   seed 2   30 of 30      20 of 20      ``build/signoff/mutants_txr_slice_seed2``
+=========== ======== ============= ============= ========================================
+
+Mutants proved equivalent by the sign-off command are replaced and do not
+count. Before the tests of section 6.1 were added, the default draws
+caught 26 of 30 and 19 of 20 at the top (``build/bench_top/signoff_mutants``)
+and 29 of 30 and 18 of 20 in the slice (``build/signoff/slice_whole``). With
+only the merger pop, counter and index tests in place, the top's draw with seed 2
+caught 26 of 30 and 19 of 20 (``build/signoff/mutants_txr_top_seed2``).
+
+6 Survivors
+===========
+
+6.1 Caught by added tests
+-------------------------
+
+The survivors for which some input sequence makes an output differ are
+listed in the following table, with the draw and number of each and the test
+that now catches it.
+
+====================================== ========================================= ============================================
+Mutant                                 Change                                    Test
+====================================== ========================================= ============================================
+``rtl/txr_merger_buffer.sv:144``       slice 5, bit 6 of the head queue copy     top, test=backpressure: pops against an
+top, default, no. 5                    stuck at 0 while the head stays           invalidation of a queue one bit away
+``rtl/txr_merger_buffer.sv:137``       slice 0, bit 6 of the following queue     top, test=backpressure: as above, with
+top, default, no. 20                   stuck at 1                                every token becoming head behind a pop
+``rtl/txr_merger_buffer.sv:100``       slice 5, entry 3, bit 5 of the            top, test=backpressure: seven tokens of one
+top, seed 2, no. 23                    invalidation queue stuck at 1             queue fill the buffer and are invalidated
+``rtl/txr_merger_buffer.sv:161``       slice 7, bit 11 of the head word (tag     top, all runs: tags allocated with an odd
+top, seed 2, no. 13                    bit 10) stuck at 0                        stride
+``rtl/txr_event_counter.sv:21``        bit 10 of the retranslate counter stuck   top, test=invalidate: 1,024 tokens
+top, default, no. 10                   at 0                                      retranslated before the final counter read
+``rtl/txr_spine.sv:205``               slice 4, bit 29 of the return register    top, all runs: spread index starts
+top, default, no. 12                   (index bit 15) stuck at 0
+``rtl/txr_spine.sv:226``               release decode of slice 2 compares with   top, test=overflow: one waiting queue
+top, seed 2, no. 14                    slice 3                                   released in each slice in turn
+``rtl/txr_queue_table.sv:164``         reset of ``guard_q`` lost for one queue   slice, test=epoch: reset with a nonzero
+slice, default, no. 30, 95, 100        (three mutants)                           guard in every queue, shown by
+                                                                                 ``inspect_state``
+====================================== ========================================= ============================================
+
+The guard mutants are observable although the guard of an empty queue is
+rewritten at the end of the first cycle after the reset. The inspect register
+loads the selected queue's guard in that cycle and shows it on
+``inspect_state`` in the next, so a guard that the reset left standing
+reaches a pin.
+
+6.2 Unobservable
+----------------
+
+The survivors for which no input sequence makes an output differ are listed
+in the following table, with the draw and number of each and the reason.
+
+============================ =========================================== ===================================================
+Mutant                       Change                                      Reason
+============================ =========================================== ===================================================
+``rtl/txr_spine.sv:205``     ``side_reset[0]`` stuck at 0 as the reset   The side resets, the spine's reset and the slice
+top, default, no. 93         condition of slice 0's                      resets all load from the same register, so they
+                             ``b_release_valid_q``                       are asserted in the same cycles c to c+k−1. Stage A
+                                                                         is cleared at the end of cycle c, so the mutant
+                                                                         differs only in cycle c+1, where slice 0 may see a
+                                                                         release of local queue 0. With k ≥ 2 the slice is
+                                                                         still in reset and clears its release register,
+                                                                         and its queue register is read only with a valid
+                                                                         release, which loads it at the same edge.
+                                                                         With k = 1 the release clears ``waiting`` of queue
+                                                                         0, which the reset has already cleared and which no
+                                                                         log entry can set before cycle c+3.
+``rtl/txr_miss_port.sv:160`` reset value of ``head_q`` inverted          Both entry slots reset to the same all-zero
+top, seed 2, no. 28                                                      contents and their logic is identical, so the
+                                                                         port with the head pointer inverted is the mirror
+                                                                         image of the original, with the slots exchanged.
+                                                                         Every output is taken from the head slot or is
+                                                                         symmetric in the slots.
+``rtl/txr_csr.sv:199``       ``write_release`` stuck at 1 as the load    ``release_queue_q`` then loads the write data at
+top, seed 2, no. 100         condition of ``release_queue_q``            every edge, but it is read only in the command
+                                                                         window after an edge at which ``write_release``
+                                                                         is high. At that edge both versions load the same
+                                                                         write data, and the spine registers and the slice
+                                                                         take the queue only together with the release.
+============================ =========================================== ===================================================
