@@ -2,6 +2,7 @@
   "top": "txr_slice",
   "files": [
     "rtl/txr_pkg.sv",
+    "rtl/txr_reset_seen.sv",
     "rtl/txr_clock_gate.sv",
     "rtl/txr_log_fifo.sv",
     "rtl/txr_out_fifo.sv",

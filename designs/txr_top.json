@@ -2,6 +2,7 @@
   "top": "txr_top",
   "files": [
     "rtl/txr_pkg.sv",
+    "rtl/txr_reset_seen.sv",
     "rtl/txr_clock_divider.sv",
     "rtl/txr_clock_gate.sv",
     "rtl/txr_counters.sv",

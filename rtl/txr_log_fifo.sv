@@ -163,8 +163,16 @@ module txr_log_fifo
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  logic reset_seen;
+
+  txr_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_valid && !pop && used_q == LOG_USED_BITS'(DEPTH)))
         else $error("log FIFO written while full");
       assert (!(pop && used_q == '0))

@@ -176,8 +176,16 @@ module txr_out_fifo
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  logic reset_seen;
+
+  txr_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && used_q == OUT_USED_BITS'(DEPTH)))
         else $error("output FIFO pushed while full");
       assert (!(credit_q && !load && credits_q == CREDIT_BITS'(OUT_CREDITS)))

@@ -154,8 +154,16 @@ module txr_pick
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  logic reset_seen;
+
+  txr_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($onehot0(grant))
         else $error("pick granted more than one queue");
       assert (!(any_request && !hold_q && (grant & ready_q) == '0))

@@ -242,8 +242,16 @@ module txr_queue_table
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  logic reset_seen;
+
+  txr_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int q = 0; q < QUEUES; q++) begin
         assert (count_q[q] <= COUNT_BITS'(RING_SLOTS))
           else $error("queue %0d holds more than %0d tokens", q, RING_SLOTS);

@@ -2,6 +2,7 @@
 // files.f  Sources of the slice smoke test
 // ============================================================================
 rtl/txr_pkg.sv
+rtl/txr_reset_seen.sv
 rtl/txr_clock_gate.sv
 rtl/txr_log_fifo.sv
 rtl/txr_queue_table.sv

@@ -12,6 +12,7 @@ mkdir -p "$build_dir"
 
 sources=(
   "$rtl_dir/txr_pkg.sv"
+  "$rtl_dir/txr_reset_seen.sv"
   "$rtl_dir/txr_clock_gate.sv"
   "$rtl_dir/txr_log_fifo.sv"
   "$rtl_dir/txr_queue_table.sv"

@@ -1,4 +1,5 @@
 rtl/txr_pkg.sv
+rtl/txr_reset_seen.sv
 rtl/txr_clock_gate.sv
 rtl/txr_log_fifo.sv
 rtl/txr_queue_table.sv
