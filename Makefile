@@ -13,6 +13,7 @@ help:
 -include mk/bench.mk
 -include mk/model.mk
 -include mk/ci.mk
+-include mk/signoff.mk
 -include mk/slice_bench.mk
 -include tools/slice_bench.mk
 -include tools/checks.mk

@@ -26,3 +26,12 @@ slice-route-4,2026-12-21,txr_slice,place,1.6,0.0,0.7,,,5017.0,fd78c55,"core M5 s
 slice-route-4,2026-12-21,txr_slice,cts,36.5,0.0,12.1,,,5108.0,fd78c55,"bank clock buffers under strap pairs, mean register clock arrival 178.8 ps at SS"
 slice-route-4,2026-12-21,txr_slice,global route,30.2,0.0,12.1,10,,5137.0,fd78c55,"overflow over the adjusted capacity only"
 slice-route-4,2026-12-21,txr_slice,final,26.7,0.0,10.2,,0,5137.0,fd78c55,"extracted; sign-off setup +58.5 ps, hold +9.5 ps, drop 1.90 mV"
+top-grid-1,2026-12-21,txr_top,final,104.6,0.0,10.9,,0,,fd78c55,"2 um M9 straps under each pad column (four asked, two drawn), M8 2 um at 7.2 um over the slices; sign-off drop 2.95% VDD, 3.73% VSS"
+top-grid-2,2026-12-21,txr_top,final,92.9,0.0,10.4,,0,,fd78c55,"as top-grid-1 with M7 pairs at 2.7 um; sign-off drop 2.51% VDD, 3.34% VSS"
+top-grid-3,2026-12-21,txr_top,final,97.4,0.0,9.8,,0,3121.8,fd78c55,"M7 offset on the slice centres, M8 at 6.4 um over the slices, views of slice-route-4; sign-off drop 2.26% VDD, 3.15% VSS"
+top-route-2,2026-12-21,txr_top,place,49.1,0.0,15.3,,,,fd78c55,"views of slice-route-4, grid of top-grid-3, ideal clocks"
+top-route-2,2026-12-21,txr_top,cts,43.2,0.0,10.0,,,2530.8,fd78c55,"9 delay buffers, core_clk spread 37.3 ps at SS, 1211 hold buffers"
+top-route-2,2026-12-21,txr_top,global route,95.4,0.0,11.3,10,,3121.8,fd78c55,"overflow over the adjusted capacity only; 4739 buffers on nets over the slices, 1663 hold buffers"
+top-route-2,2026-12-21,txr_top,detailed route,,,,,0,3121.8,fd78c55,"0 markers, slice GDS of slice-route-4 merged"
+top-route-2,2026-12-21,txr_top,final,97.4,0.0,9.8,,0,3121.8,fd78c55,"extracted; sign-off setup +104.2 ps, hold +10.8 ps, drop 2.27% VDD and 3.16% VSS; flat setup +42.6 ps, skew 52.5 ps, insertion 496.3 ps"
+top-grid-4,2026-12-21,txr_top,final,,,,,,,fd78c55,"trial: as top-grid-3 with four M9 straps of each rail under each pad column, 4.67 um apart; sign-off drop 2.01% VDD, 2.86% VSS; not committed"

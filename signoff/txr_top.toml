@@ -25,80 +25,80 @@ workload = "test=workload"
 # Written by scripts/bump_sources.py from build/flow/txr_top/results/asap7/txr_top/base/6_final.def,
 # four points on the M9 straps under each 16 um pad of the bump grid.
 sources.VDD = [
-  ["M9", 21.000, 21.000], ["M9", 21.000, 29.000], ["M9", 29.000, 21.000], ["M9", 29.000, 29.000],
-  ["M9", 71.000, 21.000], ["M9", 71.000, 29.000], ["M9", 79.000, 21.000], ["M9", 79.000, 29.000],
-  ["M9", 121.000, 21.000], ["M9", 121.000, 29.000], ["M9", 129.000, 21.000], ["M9", 129.000, 29.000],
-  ["M9", 171.000, 21.000], ["M9", 171.000, 29.000], ["M9", 179.000, 21.000], ["M9", 179.000, 29.000],
-  ["M9", 221.000, 21.000], ["M9", 221.000, 29.000], ["M9", 229.000, 21.000], ["M9", 229.000, 29.000],
-  ["M9", 271.000, 21.000], ["M9", 271.000, 29.000], ["M9", 279.000, 21.000], ["M9", 279.000, 29.000],
-  ["M9", 321.000, 21.000], ["M9", 321.000, 29.000], ["M9", 329.000, 21.000], ["M9", 329.000, 29.000],
-  ["M9", 371.000, 21.000], ["M9", 371.000, 29.000], ["M9", 379.000, 21.000], ["M9", 379.000, 29.000],
-  ["M9", 421.000, 21.000], ["M9", 421.000, 29.000], ["M9", 429.000, 21.000], ["M9", 429.000, 29.000],
-  ["M9", 21.000, 71.000], ["M9", 21.000, 79.000], ["M9", 29.000, 71.000], ["M9", 29.000, 79.000],
-  ["M9", 71.000, 71.000], ["M9", 71.000, 79.000], ["M9", 79.000, 71.000], ["M9", 79.000, 79.000],
-  ["M9", 121.000, 71.000], ["M9", 121.000, 79.000], ["M9", 129.000, 71.000], ["M9", 129.000, 79.000],
-  ["M9", 171.000, 71.000], ["M9", 171.000, 79.000], ["M9", 179.000, 71.000], ["M9", 179.000, 79.000],
-  ["M9", 221.000, 71.000], ["M9", 221.000, 79.000], ["M9", 229.000, 71.000], ["M9", 229.000, 79.000],
-  ["M9", 271.000, 71.000], ["M9", 271.000, 79.000], ["M9", 279.000, 71.000], ["M9", 279.000, 79.000],
-  ["M9", 321.000, 71.000], ["M9", 321.000, 79.000], ["M9", 329.000, 71.000], ["M9", 329.000, 79.000],
-  ["M9", 371.000, 71.000], ["M9", 371.000, 79.000], ["M9", 379.000, 71.000], ["M9", 379.000, 79.000],
-  ["M9", 421.000, 71.000], ["M9", 421.000, 79.000], ["M9", 429.000, 71.000], ["M9", 429.000, 79.000],
-  ["M9", 21.000, 121.000], ["M9", 21.000, 129.000], ["M9", 29.000, 121.000], ["M9", 29.000, 129.000],
-  ["M9", 71.000, 121.000], ["M9", 71.000, 129.000], ["M9", 79.000, 121.000], ["M9", 79.000, 129.000],
-  ["M9", 121.000, 121.000], ["M9", 121.000, 129.000], ["M9", 129.000, 121.000], ["M9", 129.000, 129.000],
-  ["M9", 171.000, 121.000], ["M9", 171.000, 129.000], ["M9", 179.000, 121.000], ["M9", 179.000, 129.000],
-  ["M9", 221.000, 121.000], ["M9", 221.000, 129.000], ["M9", 229.000, 121.000], ["M9", 229.000, 129.000],
-  ["M9", 271.000, 121.000], ["M9", 271.000, 129.000], ["M9", 279.000, 121.000], ["M9", 279.000, 129.000],
-  ["M9", 321.000, 121.000], ["M9", 321.000, 129.000], ["M9", 329.000, 121.000], ["M9", 329.000, 129.000],
-  ["M9", 371.000, 121.000], ["M9", 371.000, 129.000], ["M9", 379.000, 121.000], ["M9", 379.000, 129.000],
-  ["M9", 421.000, 121.000], ["M9", 421.000, 129.000], ["M9", 429.000, 121.000], ["M9", 429.000, 129.000],
-  ["M9", 21.000, 171.000], ["M9", 21.000, 179.000], ["M9", 29.000, 171.000], ["M9", 29.000, 179.000],
-  ["M9", 71.000, 171.000], ["M9", 71.000, 179.000], ["M9", 79.000, 171.000], ["M9", 79.000, 179.000],
-  ["M9", 121.000, 171.000], ["M9", 121.000, 179.000], ["M9", 129.000, 171.000], ["M9", 129.000, 179.000],
-  ["M9", 171.000, 171.000], ["M9", 171.000, 179.000], ["M9", 179.000, 171.000], ["M9", 179.000, 179.000],
-  ["M9", 221.000, 171.000], ["M9", 221.000, 179.000], ["M9", 229.000, 171.000], ["M9", 229.000, 179.000],
-  ["M9", 271.000, 171.000], ["M9", 271.000, 179.000], ["M9", 279.000, 171.000], ["M9", 279.000, 179.000],
-  ["M9", 321.000, 171.000], ["M9", 321.000, 179.000], ["M9", 329.000, 171.000], ["M9", 329.000, 179.000],
-  ["M9", 371.000, 171.000], ["M9", 371.000, 179.000], ["M9", 379.000, 171.000], ["M9", 379.000, 179.000],
-  ["M9", 421.000, 171.000], ["M9", 421.000, 179.000], ["M9", 429.000, 171.000], ["M9", 429.000, 179.000],
+  ["M9", 19.000, 21.000], ["M9", 19.000, 29.000], ["M9", 27.000, 21.000], ["M9", 27.000, 29.000],
+  ["M9", 69.000, 21.000], ["M9", 69.000, 29.000], ["M9", 77.000, 21.000], ["M9", 77.000, 29.000],
+  ["M9", 119.000, 21.000], ["M9", 119.000, 29.000], ["M9", 127.000, 21.000], ["M9", 127.000, 29.000],
+  ["M9", 169.000, 21.000], ["M9", 169.000, 29.000], ["M9", 177.000, 21.000], ["M9", 177.000, 29.000],
+  ["M9", 219.000, 21.000], ["M9", 219.000, 29.000], ["M9", 227.000, 21.000], ["M9", 227.000, 29.000],
+  ["M9", 269.000, 21.000], ["M9", 269.000, 29.000], ["M9", 277.000, 21.000], ["M9", 277.000, 29.000],
+  ["M9", 319.000, 21.000], ["M9", 319.000, 29.000], ["M9", 327.000, 21.000], ["M9", 327.000, 29.000],
+  ["M9", 369.000, 21.000], ["M9", 369.000, 29.000], ["M9", 377.000, 21.000], ["M9", 377.000, 29.000],
+  ["M9", 419.000, 21.000], ["M9", 419.000, 29.000], ["M9", 427.000, 21.000], ["M9", 427.000, 29.000],
+  ["M9", 19.000, 71.000], ["M9", 19.000, 79.000], ["M9", 27.000, 71.000], ["M9", 27.000, 79.000],
+  ["M9", 69.000, 71.000], ["M9", 69.000, 79.000], ["M9", 77.000, 71.000], ["M9", 77.000, 79.000],
+  ["M9", 119.000, 71.000], ["M9", 119.000, 79.000], ["M9", 127.000, 71.000], ["M9", 127.000, 79.000],
+  ["M9", 169.000, 71.000], ["M9", 169.000, 79.000], ["M9", 177.000, 71.000], ["M9", 177.000, 79.000],
+  ["M9", 219.000, 71.000], ["M9", 219.000, 79.000], ["M9", 227.000, 71.000], ["M9", 227.000, 79.000],
+  ["M9", 269.000, 71.000], ["M9", 269.000, 79.000], ["M9", 277.000, 71.000], ["M9", 277.000, 79.000],
+  ["M9", 319.000, 71.000], ["M9", 319.000, 79.000], ["M9", 327.000, 71.000], ["M9", 327.000, 79.000],
+  ["M9", 369.000, 71.000], ["M9", 369.000, 79.000], ["M9", 377.000, 71.000], ["M9", 377.000, 79.000],
+  ["M9", 419.000, 71.000], ["M9", 419.000, 79.000], ["M9", 427.000, 71.000], ["M9", 427.000, 79.000],
+  ["M9", 19.000, 121.000], ["M9", 19.000, 129.000], ["M9", 27.000, 121.000], ["M9", 27.000, 129.000],
+  ["M9", 69.000, 121.000], ["M9", 69.000, 129.000], ["M9", 77.000, 121.000], ["M9", 77.000, 129.000],
+  ["M9", 119.000, 121.000], ["M9", 119.000, 129.000], ["M9", 127.000, 121.000], ["M9", 127.000, 129.000],
+  ["M9", 169.000, 121.000], ["M9", 169.000, 129.000], ["M9", 177.000, 121.000], ["M9", 177.000, 129.000],
+  ["M9", 219.000, 121.000], ["M9", 219.000, 129.000], ["M9", 227.000, 121.000], ["M9", 227.000, 129.000],
+  ["M9", 269.000, 121.000], ["M9", 269.000, 129.000], ["M9", 277.000, 121.000], ["M9", 277.000, 129.000],
+  ["M9", 319.000, 121.000], ["M9", 319.000, 129.000], ["M9", 327.000, 121.000], ["M9", 327.000, 129.000],
+  ["M9", 369.000, 121.000], ["M9", 369.000, 129.000], ["M9", 377.000, 121.000], ["M9", 377.000, 129.000],
+  ["M9", 419.000, 121.000], ["M9", 419.000, 129.000], ["M9", 427.000, 121.000], ["M9", 427.000, 129.000],
+  ["M9", 19.000, 171.000], ["M9", 19.000, 179.000], ["M9", 27.000, 171.000], ["M9", 27.000, 179.000],
+  ["M9", 69.000, 171.000], ["M9", 69.000, 179.000], ["M9", 77.000, 171.000], ["M9", 77.000, 179.000],
+  ["M9", 119.000, 171.000], ["M9", 119.000, 179.000], ["M9", 127.000, 171.000], ["M9", 127.000, 179.000],
+  ["M9", 169.000, 171.000], ["M9", 169.000, 179.000], ["M9", 177.000, 171.000], ["M9", 177.000, 179.000],
+  ["M9", 219.000, 171.000], ["M9", 219.000, 179.000], ["M9", 227.000, 171.000], ["M9", 227.000, 179.000],
+  ["M9", 269.000, 171.000], ["M9", 269.000, 179.000], ["M9", 277.000, 171.000], ["M9", 277.000, 179.000],
+  ["M9", 319.000, 171.000], ["M9", 319.000, 179.000], ["M9", 327.000, 171.000], ["M9", 327.000, 179.000],
+  ["M9", 369.000, 171.000], ["M9", 369.000, 179.000], ["M9", 377.000, 171.000], ["M9", 377.000, 179.000],
+  ["M9", 419.000, 171.000], ["M9", 419.000, 179.000], ["M9", 427.000, 171.000], ["M9", 427.000, 179.000],
 ]
 sources.VSS = [
-  ["M9", 46.000, 21.000], ["M9", 46.000, 29.000], ["M9", 54.000, 21.000], ["M9", 54.000, 29.000],
-  ["M9", 96.000, 21.000], ["M9", 96.000, 29.000], ["M9", 104.000, 21.000], ["M9", 104.000, 29.000],
-  ["M9", 146.000, 21.000], ["M9", 146.000, 29.000], ["M9", 154.000, 21.000], ["M9", 154.000, 29.000],
-  ["M9", 196.000, 21.000], ["M9", 196.000, 29.000], ["M9", 204.000, 21.000], ["M9", 204.000, 29.000],
-  ["M9", 246.000, 21.000], ["M9", 246.000, 29.000], ["M9", 254.000, 21.000], ["M9", 254.000, 29.000],
-  ["M9", 296.000, 21.000], ["M9", 296.000, 29.000], ["M9", 304.000, 21.000], ["M9", 304.000, 29.000],
-  ["M9", 346.000, 21.000], ["M9", 346.000, 29.000], ["M9", 354.000, 21.000], ["M9", 354.000, 29.000],
-  ["M9", 396.000, 21.000], ["M9", 396.000, 29.000], ["M9", 404.000, 21.000], ["M9", 404.000, 29.000],
-  ["M9", 446.000, 19.000], ["M9", 446.000, 23.000], ["M9", 446.000, 27.000], ["M9", 446.000, 31.000],
-  ["M9", 46.000, 71.000], ["M9", 46.000, 79.000], ["M9", 54.000, 71.000], ["M9", 54.000, 79.000],
-  ["M9", 96.000, 71.000], ["M9", 96.000, 79.000], ["M9", 104.000, 71.000], ["M9", 104.000, 79.000],
-  ["M9", 146.000, 71.000], ["M9", 146.000, 79.000], ["M9", 154.000, 71.000], ["M9", 154.000, 79.000],
-  ["M9", 196.000, 71.000], ["M9", 196.000, 79.000], ["M9", 204.000, 71.000], ["M9", 204.000, 79.000],
-  ["M9", 246.000, 71.000], ["M9", 246.000, 79.000], ["M9", 254.000, 71.000], ["M9", 254.000, 79.000],
-  ["M9", 296.000, 71.000], ["M9", 296.000, 79.000], ["M9", 304.000, 71.000], ["M9", 304.000, 79.000],
-  ["M9", 346.000, 71.000], ["M9", 346.000, 79.000], ["M9", 354.000, 71.000], ["M9", 354.000, 79.000],
-  ["M9", 396.000, 71.000], ["M9", 396.000, 79.000], ["M9", 404.000, 71.000], ["M9", 404.000, 79.000],
-  ["M9", 446.000, 69.000], ["M9", 446.000, 73.000], ["M9", 446.000, 77.000], ["M9", 446.000, 81.000],
-  ["M9", 46.000, 121.000], ["M9", 46.000, 129.000], ["M9", 54.000, 121.000], ["M9", 54.000, 129.000],
-  ["M9", 96.000, 121.000], ["M9", 96.000, 129.000], ["M9", 104.000, 121.000], ["M9", 104.000, 129.000],
-  ["M9", 146.000, 121.000], ["M9", 146.000, 129.000], ["M9", 154.000, 121.000], ["M9", 154.000, 129.000],
-  ["M9", 196.000, 121.000], ["M9", 196.000, 129.000], ["M9", 204.000, 121.000], ["M9", 204.000, 129.000],
-  ["M9", 246.000, 121.000], ["M9", 246.000, 129.000], ["M9", 254.000, 121.000], ["M9", 254.000, 129.000],
-  ["M9", 296.000, 121.000], ["M9", 296.000, 129.000], ["M9", 304.000, 121.000], ["M9", 304.000, 129.000],
-  ["M9", 346.000, 121.000], ["M9", 346.000, 129.000], ["M9", 354.000, 121.000], ["M9", 354.000, 129.000],
-  ["M9", 396.000, 121.000], ["M9", 396.000, 129.000], ["M9", 404.000, 121.000], ["M9", 404.000, 129.000],
-  ["M9", 446.000, 119.000], ["M9", 446.000, 123.000], ["M9", 446.000, 127.000], ["M9", 446.000, 131.000],
-  ["M9", 46.000, 171.000], ["M9", 46.000, 179.000], ["M9", 54.000, 171.000], ["M9", 54.000, 179.000],
-  ["M9", 96.000, 171.000], ["M9", 96.000, 179.000], ["M9", 104.000, 171.000], ["M9", 104.000, 179.000],
-  ["M9", 146.000, 171.000], ["M9", 146.000, 179.000], ["M9", 154.000, 171.000], ["M9", 154.000, 179.000],
-  ["M9", 196.000, 171.000], ["M9", 196.000, 179.000], ["M9", 204.000, 171.000], ["M9", 204.000, 179.000],
-  ["M9", 246.000, 171.000], ["M9", 246.000, 179.000], ["M9", 254.000, 171.000], ["M9", 254.000, 179.000],
-  ["M9", 296.000, 171.000], ["M9", 296.000, 179.000], ["M9", 304.000, 171.000], ["M9", 304.000, 179.000],
-  ["M9", 346.000, 171.000], ["M9", 346.000, 179.000], ["M9", 354.000, 171.000], ["M9", 354.000, 179.000],
-  ["M9", 396.000, 171.000], ["M9", 396.000, 179.000], ["M9", 404.000, 171.000], ["M9", 404.000, 179.000],
-  ["M9", 446.000, 169.000], ["M9", 446.000, 173.000], ["M9", 446.000, 177.000], ["M9", 446.000, 181.000],
+  ["M9", 44.000, 21.000], ["M9", 44.000, 29.000], ["M9", 52.000, 21.000], ["M9", 52.000, 29.000],
+  ["M9", 94.000, 21.000], ["M9", 94.000, 29.000], ["M9", 102.000, 21.000], ["M9", 102.000, 29.000],
+  ["M9", 144.000, 21.000], ["M9", 144.000, 29.000], ["M9", 152.000, 21.000], ["M9", 152.000, 29.000],
+  ["M9", 194.000, 21.000], ["M9", 194.000, 29.000], ["M9", 202.000, 21.000], ["M9", 202.000, 29.000],
+  ["M9", 244.000, 21.000], ["M9", 244.000, 29.000], ["M9", 252.000, 21.000], ["M9", 252.000, 29.000],
+  ["M9", 294.000, 21.000], ["M9", 294.000, 29.000], ["M9", 302.000, 21.000], ["M9", 302.000, 29.000],
+  ["M9", 344.000, 21.000], ["M9", 344.000, 29.000], ["M9", 352.000, 21.000], ["M9", 352.000, 29.000],
+  ["M9", 394.000, 21.000], ["M9", 394.000, 29.000], ["M9", 402.000, 21.000], ["M9", 402.000, 29.000],
+  ["M9", 444.000, 19.000], ["M9", 444.000, 23.000], ["M9", 444.000, 27.000], ["M9", 444.000, 31.000],
+  ["M9", 44.000, 71.000], ["M9", 44.000, 79.000], ["M9", 52.000, 71.000], ["M9", 52.000, 79.000],
+  ["M9", 94.000, 71.000], ["M9", 94.000, 79.000], ["M9", 102.000, 71.000], ["M9", 102.000, 79.000],
+  ["M9", 144.000, 71.000], ["M9", 144.000, 79.000], ["M9", 152.000, 71.000], ["M9", 152.000, 79.000],
+  ["M9", 194.000, 71.000], ["M9", 194.000, 79.000], ["M9", 202.000, 71.000], ["M9", 202.000, 79.000],
+  ["M9", 244.000, 71.000], ["M9", 244.000, 79.000], ["M9", 252.000, 71.000], ["M9", 252.000, 79.000],
+  ["M9", 294.000, 71.000], ["M9", 294.000, 79.000], ["M9", 302.000, 71.000], ["M9", 302.000, 79.000],
+  ["M9", 344.000, 71.000], ["M9", 344.000, 79.000], ["M9", 352.000, 71.000], ["M9", 352.000, 79.000],
+  ["M9", 394.000, 71.000], ["M9", 394.000, 79.000], ["M9", 402.000, 71.000], ["M9", 402.000, 79.000],
+  ["M9", 444.000, 69.000], ["M9", 444.000, 73.000], ["M9", 444.000, 77.000], ["M9", 444.000, 81.000],
+  ["M9", 44.000, 121.000], ["M9", 44.000, 129.000], ["M9", 52.000, 121.000], ["M9", 52.000, 129.000],
+  ["M9", 94.000, 121.000], ["M9", 94.000, 129.000], ["M9", 102.000, 121.000], ["M9", 102.000, 129.000],
+  ["M9", 144.000, 121.000], ["M9", 144.000, 129.000], ["M9", 152.000, 121.000], ["M9", 152.000, 129.000],
+  ["M9", 194.000, 121.000], ["M9", 194.000, 129.000], ["M9", 202.000, 121.000], ["M9", 202.000, 129.000],
+  ["M9", 244.000, 121.000], ["M9", 244.000, 129.000], ["M9", 252.000, 121.000], ["M9", 252.000, 129.000],
+  ["M9", 294.000, 121.000], ["M9", 294.000, 129.000], ["M9", 302.000, 121.000], ["M9", 302.000, 129.000],
+  ["M9", 344.000, 121.000], ["M9", 344.000, 129.000], ["M9", 352.000, 121.000], ["M9", 352.000, 129.000],
+  ["M9", 394.000, 121.000], ["M9", 394.000, 129.000], ["M9", 402.000, 121.000], ["M9", 402.000, 129.000],
+  ["M9", 444.000, 119.000], ["M9", 444.000, 123.000], ["M9", 444.000, 127.000], ["M9", 444.000, 131.000],
+  ["M9", 44.000, 171.000], ["M9", 44.000, 179.000], ["M9", 52.000, 171.000], ["M9", 52.000, 179.000],
+  ["M9", 94.000, 171.000], ["M9", 94.000, 179.000], ["M9", 102.000, 171.000], ["M9", 102.000, 179.000],
+  ["M9", 144.000, 171.000], ["M9", 144.000, 179.000], ["M9", 152.000, 171.000], ["M9", 152.000, 179.000],
+  ["M9", 194.000, 171.000], ["M9", 194.000, 179.000], ["M9", 202.000, 171.000], ["M9", 202.000, 179.000],
+  ["M9", 244.000, 171.000], ["M9", 244.000, 179.000], ["M9", 252.000, 171.000], ["M9", 252.000, 179.000],
+  ["M9", 294.000, 171.000], ["M9", 294.000, 179.000], ["M9", 302.000, 171.000], ["M9", 302.000, 179.000],
+  ["M9", 344.000, 171.000], ["M9", 344.000, 179.000], ["M9", 352.000, 171.000], ["M9", 352.000, 179.000],
+  ["M9", 394.000, 171.000], ["M9", 394.000, 179.000], ["M9", 402.000, 171.000], ["M9", 402.000, 179.000],
+  ["M9", 444.000, 169.000], ["M9", 444.000, 173.000], ["M9", 444.000, 177.000], ["M9", 444.000, 181.000],
 ]
 # --- bump feed points: end ---
 # ============================================================================
