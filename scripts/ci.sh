@@ -27,8 +27,8 @@ step() {
 }
 
 # Sign-off groups that need only the sources
-step signoff-slice-function signoff run signoff/txr_slice.toml --only lock,design,bench,mutants
-step signoff-top-function   signoff run signoff/txr_top.toml --only lock,design,bench,mutants
+step signoff-slice-function signoff run signoff/txr_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_txr_slice
+step signoff-top-function   signoff run signoff/txr_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_txr_top
 
 # Flow through global placement, equivalence and early checks
 step flow-slice             make ci-flow
