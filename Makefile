@@ -14,6 +14,7 @@ help:
 -include mk/model.mk
 -include mk/ci.mk
 -include mk/signoff.mk
+-include mk/handoff.mk
 -include mk/slice_bench.mk
 -include tools/slice_bench.mk
 -include tools/checks.mk

@@ -105,11 +105,11 @@ $(SLICE_REPORTS)/6_timing_func.rpt: $(SLICE_RESULTS)/6_final.gds constraints/txr
 views-slice slice-views:
 	$(call locked,txr_slice,$(SLICE_VIEWS)/txr_slice.lef)
 
-$(SLICE_VIEWS)/txr_slice.lef: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc flow/slice_views.tcl
+$(SLICE_VIEWS)/txr_slice.lef: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc flow/level_views.tcl
 	mkdir -p $(SLICE_VIEWS)
 	grep -v '^set_driving_cell' constraints/txr_slice.func.sdc > $(SLICE_VIEWS)/txr_slice.views.sdc
 	for corner in fast typical slow; do \
-	  $(call layout_script,txr_slice,flow/slice_views.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
+	  $(call layout_script,txr_slice,flow/level_views.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
 	    CORNERS=$$corner VIEWS_DATABASE=6_final.odb VIEWS_SPEF=6_final.spef \
 	    VIEWS_SDC=$(SLICE_VIEWS)/txr_slice.views.sdc VIEWS_DIR=$(SLICE_VIEWS) \
 	    RUN_LOG_NAME_STEM=slice_views_$$corner) || exit 1; \

@@ -89,7 +89,7 @@ Clock slew                             35.4 ps
 The LEF and the Liberty views at slow, typical and fast were written from
 the final database and its extracted parasitics, one corner in each
 session, from the functional constraints without ``set_driving_cell``
-(``flow/slice_views.tcl``). Without the driving cell on ``clk`` the mean
+(``flow/level_views.tcl``). Without the driving cell on ``clk`` the mean
 register clock arrival is 159.0 ps at slow, 117.8 ps at typical and 95.1 ps
 at fast. The views lie in ``build/flow/txr_slice/views``.
 

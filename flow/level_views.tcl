@@ -1,5 +1,5 @@
 # ============================================================================
-# slice_views.tcl  Abstract and timing view of the routed slice
+# level_views.tcl  Abstract and timing view of a routed level
 # ============================================================================
 
 # One corner is loaded in each session, because with several loaded every
@@ -23,7 +23,8 @@ file mkdir $views
 puts [format "views: %s, mean register clock arrival %.1f ps" $corner [mean_clock_arrival core_clk]]
 write_timing_model -corner $corner $views/$::env(DESIGN_NAME)_$corner.lib
 
-# The abstract blocks the slice's own layers, M1 to M6, and leaves M7 free.
+# The abstract blocks the layers that the level occupies, so the slice's
+# abstract leaves M7 free for the top.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
