@@ -265,8 +265,9 @@ taken from the word already read (section 9).
 n    pick                   grant of queue q registered at the end of n
 n+1  head select            slot = head[q], forced = (guard[q] = GUARD_LIMIT), macro slot/2
                             reads word q unless the grant was held, read info registered
-n+2  macro read             the selected macro's 64-bit word is loaded into the read
-                            register, unless the grant was held (the register keeps its word)
+n+2  macro read             the word that the macro read at the edge ending n+1 is loaded
+                            into the read register, unless the grant was held (the register
+                            keeps its word)
 n+3  epoch filter           token = half (slot mod 2) of the read register
 ==== ====================== ================================================================
 
@@ -301,10 +302,13 @@ merger buffer                     ``inv_q`` each cycle, and at the pop
 
 The guard keeps the 3-bit epoch from aliasing. The guard read at head select
 counts every invalidation of the queue from the token's write up to the pick.
-Between the head select and the filter at most three more invalidations reach
-the queue (in cycles n+1, n+2 and the explicit compare in n+3). A guard below
-``GUARD_LIMIT`` = 5 is at most 4, so a token is at most seven invalidations
-behind at the filter and its epoch cannot wrap back to the queue's.
+Between the head select and the filter at most two more invalidations move
+the epoch (in cycles n+1 and n+2), and one in cycle n+3 is caught by the
+filter's own compare. A guard below ``GUARD_LIMIT`` = 5 is at most 4, so a
+token that is not forced is at most six invalidations behind at the filter and
+its epoch cannot wrap back to the queue's. The largest safe limit is 6, so 5
+keeps one invalidation of margin. The pipeline model confirms both figures:
+a limit of 6 passes and 7 fails.
 
 The merger compares a token as it is written into its buffer with ``inv_q``
 and the ``HISTORY`` = 4 previous values of ``inv_q``. A token held in the
@@ -492,9 +496,11 @@ flag instead of losing a token.
    carries it was accepted.
 3. Refetch acceptance and credit return never depend on ``miss_ready``.
 4. When a refetched descriptor misses translation again, the fetcher holds it
-   and every later descriptor of that queue until the queue's earlier tokens
-   have all been refetched, then logs them in their original order. Without
-   this rule a re-logged descriptor would be appended behind younger ones.
+   and every later descriptor of that queue, including those fetched during
+   the hold, until the queue's earlier tokens have all been refetched, then
+   logs them in descriptor order. A relogged descriptor that misses again is
+   held the same way. Without this rule a relogged descriptor would be
+   appended behind younger ones.
 
 8 Verification figures
 ======================
@@ -626,3 +632,12 @@ next token lies in the same ring word, and takes that token from the word
 already in the read register. The base revision already contains the hold
 masking, the mask hold, the pairable selection and the held-read handling, so
 the ECO only sets the hold enable.
+
+14 Revision status
+==================
+
+The RTL of the base revision is frozen at commit 7ba7679, the last RTL change
+(the start of the slice assertions after a reset), on which both levels were
+laid out and signed off. Any later RTL change needs a reason from a sign-off
+report, a review or a failing test, stated in its commit message. The ECO
+revision changes the RTL only through a patch applied to a copy.
