@@ -153,7 +153,8 @@ event sets it in the cycle of the clear.
 
 A write to ``RELEASE`` clears the waiting flag of the named queue when it
 reaches the slice, which recovers a queue whose completion was lost. It does
-not act on miss entries not yet written to a ring.
+not act on miss entries not yet written to a ring, so a queue that still waits
+after the release needs a second one.
 
 ``INSPECT_STATE`` read at the ``csr_clk`` edge that ends core cycle c returns
 the state that the selected queue held in cycle c−1.
