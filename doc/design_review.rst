@@ -68,9 +68,10 @@ R-11  A token waits in its merger buffer without       high     Every merger buf
 R-12  A refetched descriptor misses again and is       high     Sender rule 4: the fetcher holds it and later    message model (order fails without the rule),
       logged behind younger descriptors of its queue,          descriptors of the queue until the ring drains   bench assertion on the fetcher's stimulus
       which breaks order although every compare passes.        (Specification 7).
-R-13  Seven invalidations leave the guard below eight, medium   The guard limit is derived from the three        slice:epoch, pipeline model (limit 6 fails)
-      an eighth between pick and filter wraps the              invalidations that can reach the queue between
-      epoch, and the token leaves unmarked.                    head select and filter: 5 (Specification 4.8).
+R-13  Seven invalidations leave the guard below eight, medium   The guard limit is derived from the              slice:epoch, pipeline model (limit 6 passes,
+      an eighth between pick and filter wraps the              invalidations that can reach the queue between   limit 7 fails)
+      epoch, and the token leaves unmarked.                    head select and filter: at most 6 is safe, and
+                                                               5 is used (Specification 4.8).
 R-14  The ECO's hold condition needs the granted       high     A per-queue pairable bit is selected by the      slice:eco_hold, pick loop record
       queue's head, selected one cycle after the               arbiter in parallel with the grant and
       grant, so it arrives a cycle late or lengthens           registered as the hold source, with that path
