@@ -347,56 +347,126 @@ bench model of the fetcher must do the same.
 ---------------
 
 Each counterexample, and the merger scenario that every passing run reaches,
-is to become a directed bench test. The proposed tests are listed in the
-following table.
+is a directed bench test. Every scenario is already driven by a run of the
+testbenches, so no run was added. The tests are listed in the following table
+with the runs that reach them, named by bench and ``test`` plusarg (a random
+run stands for its three seeds).
 
-================================= =============================== ======================================== ==============================
-Test                              From                            Stimulus                                 Check
-================================= =============================== ======================================== ==============================
-``top_remiss_order``              ``messages_no_rule_4``          a refetched descriptor misses again      the bench fetcher holds and
-                                                                  while a younger one of its queue is in   relogs in descriptor order,
+================================= =============================== ======================================== ============================== ======================
+Test                              From                            Stimulus                                 Check                          Covered by
+================================= =============================== ======================================== ============================== ======================
+``top_remiss_order``              ``messages_no_rule_4``          a refetched descriptor misses again      the bench fetcher holds and    ``top:invalidate``
+                                                                  while a younger one of its queue is in   relogs in descriptor order,    ``top:random``
                                                                   the ring                                 and descriptors are
                                                                                                            transmitted in order
-``top_lost_completion_release``   ``messages_no_release``         a completion dropped for a waiting       every token leaves
+``top_lost_completion_release``   ``messages_no_release``         a completion dropped for a waiting       every token leaves             ``top:overflow``
                                                                   queue, then a write to ``RELEASE``
-``top_marked_entry_empty_ring``   ``messages_mark_ignored``       a miss held at the port or log FIFO of   ``retranslate`` = 1
-                                                                  an empty queue meets one, and then
+``top_marked_entry_empty_ring``   ``messages_mark_ignored``       a miss held at the port or log FIFO of   ``retranslate`` = 1            ``top:overflow``
+                                                                  an empty queue meets one, and then                                      ``top:invalidate``
                                                                   eight, invalidations of its queue
-``top_last_token_forced``         ``messages_forced_at_filter``   one token in a ring, eight               ``retranslate`` = 1
-                                                                  invalidations, then the pick of that
+``top_last_token_forced``         ``messages_forced_at_filter``   one token in a ring, eight               ``retranslate`` = 1            ``top:invalidate``
+                                                                  invalidations, then the pick of that                                    ``top:overflow``
                                                                   last token
-``top_ninth_miss``                ``messages_no_overflow_stall``  a ninth miss to a queue that holds eight ``STATUS.overflow`` set, the
+``top_ninth_miss``                ``messages_no_overflow_stall``  a ninth miss to a queue that holds eight ``STATUS.overflow`` set, the   ``top:overflow``
                                   and ``pipeline_no_log_stall``   tokens                                   miss logged after the first
                                                                                                            pick, no token lost
-``top_order_only_tag``            ``messages_tag_from_queue``     a waiting token followed by an           each refetch carries its own
-                                                                  order-only entry with another tag        tag
-``slice_full_ring_read_write``    ``pipeline_late_read``          full ring, pick of the head, and a log   the refetch is the old token
-                                                                  to the same queue in the head select
-                                                                  cycle
-``slice_bypass_order``            ``pipeline_bypass_always``      output FIFO head held for a slice credit the FIFO head leaves first
-                                                                  while the next token of its queue is in
+``top_order_only_tag``            ``messages_tag_from_queue``     a waiting token followed by an           each refetch carries its own   ``top:random``
+                                                                  order-only entry with another tag        tag                            ``top:backpressure``
+                                                                                                                                          ``top:invalidate``
+``slice_full_ring_read_write``    ``pipeline_late_read``          full ring, pick of the head, and a log   the refetch is the old token   ``slice:pick``
+                                                                  to the same queue in the head select                                    ``slice:epoch``
+                                                                  cycle                                                                   ``slice:release``
+``slice_bypass_order``            ``pipeline_bypass_always``      output FIFO head held for a slice credit the FIFO head leaves first     ``slice:backpressure``
+                                                                  while the next token of its queue is in                                 ``slice:random``
                                                                   the filter stage
-``slice_queue_number``            ``pipeline_queue_from_grant``   a token filtered while the grant         the out entry names the queue
+``slice_queue_number``            ``pipeline_queue_from_grant``   a token filtered while the grant         the out entry names the queue  every slice run
                                                                   register holds another queue             of the token
-``slice_room_flag``               ``pipeline_room_without_read``  output credits withheld with tokens in   the output FIFO never holds
-                                                                  the read pipeline                        more than ``OUT_DEPTH`` tokens
-``slice_guard_alias``             ``pipeline_guard_7``            one token, k invalidations before its    ``retranslate`` = 1
+``slice_room_flag``               ``pipeline_room_without_read``  output credits withheld with tokens in   the output FIFO never holds    ``slice:backpressure``
+                                                                  the read pipeline                        more than ``OUT_DEPTH`` tokens ``slice:epoch``
+                                                                                                                                          ``slice:random``
+``slice_guard_alias``             ``pipeline_guard_7``            one token, k invalidations before its    ``retranslate`` = 1            ``slice:epoch``
                                                                   pick for k = 4 to 8, one in each of the
                                                                   head select and read cycles, none in the
                                                                   filter cycle
-``slice_inv_filter_cycle``        ``pipeline_no_filter_compare``  an invalidation that reaches the slice   ``retranslate`` = 1
-                                                                  in the filter cycle of a token of its
+``slice_inv_filter_cycle``        ``pipeline_no_filter_compare``  an invalidation that reaches the slice   ``retranslate`` = 1            ``slice:epoch``
+                                                                  in the filter cycle of a token of its                                   ``slice:random``
                                                                   queue
-``top_history_oldest``            ``pipeline_history_3``          ``inv_q`` names a queue three cycles     ``retranslate`` = 1
+``top_history_oldest``            ``pipeline_history_3``          ``inv_q`` names a queue three cycles     ``retranslate`` = 1            ``top:invalidate``
                                                                   before a token of it is in the slice
                                                                   output register, for the nearest and the
                                                                   farthest slice
-``top_merger_credit_bound``       ``pipeline_buffer_1``           channel credits withheld while one slice no token lost
+``top_merger_credit_bound``       ``pipeline_buffer_1``           channel credits withheld while one slice no token lost                  ``top:backpressure``
                                                                   sends ``OUT_CREDITS`` tokens
-``top_merger_inv_no_credit``      scenario of ``pipeline_top``    a token held in the merger buffer        ``retranslate`` = 1
+``top_merger_inv_no_credit``      scenario of ``pipeline_top``    a token held in the merger buffer        ``retranslate`` = 1            ``top:invalidate``
                                   and ``messages``                without channel credits, and an
                                                                   invalidation of its queue
-================================= =============================== ======================================== ==============================
+================================= =============================== ======================================== ============================== ======================
+
+Each entry was confirmed on the run, not from the stimulus alone. Where the
+run can count the scenario, it prints the count on a line that begins with
+``scenario:``. For every test other than ``top_remiss_order`` the fault of
+the counterexample was also put into a copy of ``model/txr_model_pkg.sv``,
+and the run then fails against the design on the pins or on a check of the
+model. A bench fault stands for the fetcher of ``messages_no_rule_4``,
+because that counterexample lies in the sender and not in the engine. The
+results are listed in the following table.
+
+=============================== ================== ==============================================================
+Test                            Method             Result
+=============================== ================== ==============================================================
+``top_remiss_order``            count, bench fault The run prints 4 (``top:invalidate``) and 12 to 21
+                                                   (``top:random``) descriptors missed again with younger tokens
+                                                   of their queue outstanding. With ``+selftest=rule4`` the bench
+                                                   fetcher relogs at once, and ``top:invalidate`` fails with
+                                                   ``sender rule 4`` on the queue of its remiss case.
+``top_lost_completion_release`` model fault        A release that leaves ``waiting`` set fails ``top:overflow``
+                                                   when the queue of the lost completion is refetched, and the
+                                                   random runs.
+``top_marked_entry_empty_ring`` model fault        A marked entry that leaves the guard alone fails
+                                                   ``top:overflow`` on the entry invalidated once in the miss
+                                                   port, and ``top:invalidate`` on the entries held through eight
+                                                   invalidations.
+``top_last_token_forced``       model fault        A guard read at the filter instead of the head select fails
+                                                   ``top:invalidate`` on the one token after eight invalidations,
+                                                   and ``top:overflow``.
+``top_ninth_miss``              model fault        A log to a full ring that overwrites fails ``top:overflow`` at
+                                                   the ninth miss (``miss_ready``), and ``top:invalidate`` and
+                                                   the random runs.
+``top_order_only_tag``          count, model fault The runs print 33 (``top:backpressure``), 1
+                                                   (``top:invalidate``) and 30 to 43 (``top:random``) order-only
+                                                   entries logged behind a waiting token of another tag. A token
+                                                   tag taken from the wait tag of a nonempty queue fails each of
+                                                   these runs.
+``slice_full_ring_read_write``  model fault        A ring read after the log write of the head select cycle fails
+                                                   ``slice:pick``, ``slice:epoch`` and ``slice:release`` on
+                                                   ``out_data``.
+``slice_bypass_order``          model fault        A filtered token that always bypasses the output FIFO fails
+                                                   ``slice:backpressure`` and the random runs.
+``slice_queue_number``          model fault        An out entry that takes the queue of the grant register fails
+                                                   every slice run within 60 cycles.
+``slice_room_flag``             model fault        A room flag that leaves out the read register puts five tokens
+                                                   in the output FIFO of the model in ``slice:backpressure``,
+                                                   ``slice:epoch`` and the random runs.
+``slice_guard_alias``           count, model fault ``slice:epoch`` prints 12, 15, 15, 12 and 9 such tokens for
+                                                   k = 4 to 8. With ``GUARD_LIMIT`` = 7 in the model, and its
+                                                   ``inspect_state`` limited to 5 so that only the marking
+                                                   differs, ``slice:epoch`` fails on a token that the model lets
+                                                   leave without ``retranslate``.
+``slice_inv_filter_cycle``      model fault        A filter without its invalidation compare fails
+                                                   ``slice:epoch`` and the random runs on the ``retranslate``
+                                                   bit.
+``top_history_oldest``          model fault        A merger write that leaves out the oldest history register
+                                                   fails ``top:invalidate`` on the token invalidated five cycles
+                                                   after its completion, in each of the eight slices.
+``top_merger_credit_bound``     count, model fault ``top:backpressure`` prints a merger buffer peak of 7 tokens
+                                                   (``OUT_CREDITS``) with the channel credits withheld. A buffer
+                                                   of one entry overflows in that run and in eight of the ten
+                                                   top runs.
+``top_merger_inv_no_credit``    model fault        A merger buffer without its invalidation compare fails
+                                                   ``top:invalidate`` on both queues of the merger wait case, and
+                                                   ``top:backpressure``.
+=============================== ================== ==============================================================
+
 
 6 What the models leave out
 ===========================

@@ -32,6 +32,11 @@ The runs are the ``plusargs`` entries of ``designs/txr_top.json`` and
 them in Verilator, as the sign-off command does. A run passes when its last
 line is ``BENCH PASS``, and each run has a cycle watchdog.
 
+Every counterexample of the protocol models is driven by a run of these
+testbenches, as listed in the Blencathra-TXR Protocol Check (section 5.3).
+Each run prints the scenarios that it counts on lines beginning with
+``scenario:``.
+
 2 Runs
 ======
 
