@@ -53,7 +53,8 @@ to ``RELEASE``.
 In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and ``core_clk``
 runs at 100 MHz. The eight chains run from ``scan_in[k]`` to ``scan_out[k]``.
 ASAP7 scan flops have only an inverted output, so a chain may invert. The
-chain lengths and inversions are listed by ``make scan-report``.
+chains of the top are 5,166 or 5,167 flops long, and ``make scan-shift`` lists
+the length and inversion of each and shifts a pattern through it.
 
 5 Power
 =======
