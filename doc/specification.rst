@@ -246,6 +246,12 @@ granted queue.
    a queue granted in cycle n is seen with its new state in cycle n+1. A
    queue with one token is never granted twice for it.
 
+The arbiter is the round-robin arbiter of the Router Microarchitecture
+lecture notes (Interconnection Networks for High Performance Systems, section
+"Round Robin Arbiter"), built as a parallel prefix so that 128 requests settle
+in one cycle. A matrix arbiter would hold 128 x 127 state bits for the same
+fairness, so it was not used.
+
 The pick has a grant-hold input ``hold``. When ``hold`` is high the request
 vector is the previous grant alone (still qualified by ``room``) and the mask is
 unchanged. ``hold`` is a register loaded with the hold condition and a hold
@@ -330,6 +336,10 @@ nonzero, and the counter is decremented. ``out_valid`` is high for exactly one
 cycle per token. Every FIFO entry has its retranslate bit set when the slice
 invalidation register names its queue, including the head as it moves to the
 output register.
+
+The credits follow the credit-based flow control of the same lecture notes
+(sections "Credit Timeline" and "Backpressure and Buffer Sizing"): a buffer
+needs as many entries as cycles in the credit round trip to run at full rate.
 
 The slice credit counter starts at ``OUT_CREDITS``. It is incremented at the
 end of the cycle after ``out_credit`` is high. The top returns one credit for
