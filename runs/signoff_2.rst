@@ -11,8 +11,11 @@ gatesim (section 2). The slice was signed off again on that RTL with
 ``signoff run signoff/txr_top.toml -j 10 --record``, on the layouts of runs
 slice-route-4 and top-route-2. A clean checkout of commit 4abaea0, built with
 ``make signoff-slice`` in a folder of its own, gave the same slice figures to
-the last digit, and its routed DEF and netlist are byte for byte those of the
-working build.
+the last digit. That checkout, brought to commit d094a5f and built with
+``make gds-top``, rebuilt the slice and then the top from synthesis to GDS in
+about six minutes. The routed DEF and the synthesized netlist of each level
+are byte for byte those of the signed-off layouts (top DEF sha256 e724c433,
+slice DEF 1272b954). Only the GDS files differ, in their header time stamps.
 
 2 Top gatesim before the fix
 ============================
