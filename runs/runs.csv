@@ -35,5 +35,5 @@ top-route-2,2026-12-21,txr_top,global route,95.4,0.0,11.3,10,,3121.8,fd78c55,"ov
 top-route-2,2026-12-21,txr_top,detailed route,,,,,0,3121.8,fd78c55,"0 markers, slice GDS of slice-route-4 merged"
 top-route-2,2026-12-21,txr_top,final,97.4,0.0,9.8,,0,3121.8,fd78c55,"extracted; sign-off setup +104.2 ps, hold +10.8 ps, drop 2.27% VDD and 3.16% VSS; flat setup +42.6 ps, skew 52.5 ps, insertion 496.3 ps"
 top-grid-4,2026-12-21,txr_top,final,,,,,,,fd78c55,"trial: as top-grid-3 with four M9 straps of each rail under each pad column, 4.67 um apart; sign-off drop 2.01% VDD, 2.86% VSS; not committed"
-slice-signoff-2,2026-12-21,txr_slice,sign-off,58.5,0.0,9.5,,0,8698.3,85978cf,"whole run on the frozen RTL: SIGNOFF PASS, 28 checks; drop 0.27%"
-top-signoff-2,2026-12-21,txr_top,sign-off,104.2,0.0,10.8,,0,92281.0,85978cf,"whole run on the frozen RTL: SIGNOFF OPEN, 28 checks, VSS drop 3.16% against 2.5%; flat timing +42.6/+9.0 ps"
+slice-signoff-2,2026-12-21,txr_slice,sign-off,58.5,0.0,9.5,,0,5093.3,85978cf,"whole run on the frozen RTL: SIGNOFF PASS, 28 checks; drop 0.27%"
+top-signoff-2,2026-12-21,txr_top,sign-off,104.2,0.0,10.8,,0,3121.8,85978cf,"whole run on the frozen RTL: SIGNOFF OPEN, 28 checks, VSS drop 3.16% against 2.5%; flat timing +42.6/+9.0 ps"
