@@ -22,7 +22,7 @@ sources=(
   "$rtl_dir/txr_ring_memory.sv"
   "$rtl_dir/txr_slice.sv"
   models/fakeregfile_128x64.sv
-  tests/slice_smoke/ICGx1_ASAP7_75t_R.sv
+  tests/models/ICGx1_ASAP7_75t_R.sv
   tests/slice_smoke/txr_slice_smoke_tb.sv
 )
 
