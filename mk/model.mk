@@ -136,10 +136,14 @@ pipeline_buffer_1.expect := merger buffer overflow
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: model model-clean
+.PHONY: model model-clean model-deps
+
+# The model checker comes from the Debian archive.
+model-deps:
+	command -v $(RUMUR) >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 
 # Runs go one at a time because each verifier takes four threads.
-model:
+model: model-deps
 	@mkdir -p $(MODEL_BUILD)
 	@command -v $(RUMUR) >/dev/null \
 	  || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
