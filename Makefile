@@ -15,6 +15,7 @@ help:
 -include mk/ci.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
+-include mk/eco.mk
 -include mk/slice_bench.mk
 -include tools/slice_bench.mk
 -include tools/checks.mk

@@ -190,7 +190,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/top_layer_rc.tcl
 # Whole sign-off of the routed top, one whole run on a machine at a time.
 # The bump feed points are written from the final DEF first.
 signoff-top: gds-top
-	python3 scripts/bump_sources.py $(TOP_RESULTS)/6_final.def --toml signoff/txr_top.toml --bumps 36
+	python3 scripts/bump_sources.py $(TOP_RESULTS)/6_final.def --toml signoff/txr_top.common.toml --bumps 36
 	signoff run signoff/txr_top.toml -j $(SIGNOFF_CORES)
 
 # Picture of the routed top, drawn by OpenROAD from the final DEF

@@ -4,7 +4,7 @@
 
 SLICE_BENCH_BUILD  := build/bench_slice
 SLICE_BENCH_DESIGN := designs/txr_slice.json
-SLICE_BENCH_CONFIG := signoff/txr_slice.toml
+SLICE_BENCH_CONFIG := signoff/txr_slice.common.toml
 
 # Sources, macro models and runs are read from the design description and the
 # sign-off configuration, so these targets run what sign-off runs.
