@@ -43,7 +43,8 @@ flat_liberty = $(foreach flavour,LVT RVT SLVT, \
 # the latest database. Clocks are propagated once both levels have a tree.
 # The choice is made once and handed to each sub-make, because the flow may
 # move on while this runs.
-flat_results  = $(FLAT_FLOW)/$(1)/results/asap7/$(1)/base
+FLAT_VARIANT ?= base
+flat_results  = $(FLAT_FLOW)/$(1)/results/asap7/$(1)/$(FLAT_VARIANT)
 flat_out      = $(FLAT_SIGNOFF_DIR_$(1))
 flat_latest   = $(firstword $(wildcard $(addprefix $(call flat_results,$(1))/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 flat_choose   = $(strip \

@@ -23,7 +23,7 @@ gds   = "build/flow/txr_slice/results/asap7/txr_slice/eco/6_final.gds"
 # Everything that the ECO must not touch: the clock tree, every placed cell
 # of the base, the pins and the outline.
 [frozen]
-start = "build/flow/txr_slice/results/asap7/txr_slice/base/6_final.odb"
+start = "build/flow/txr_slice/results/asap7/txr_slice/base/6_final.def"
 keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # ============================================================================

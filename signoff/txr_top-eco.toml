@@ -31,8 +31,9 @@ lib   = { slow = "build/flow/txr_slice/views-eco/txr_slice_slow.lib", fast = "bu
 # The top is frozen as a whole: its netlist, placement, clock tree, wiring
 # and fill, pins and outline stay as the base has them.
 [frozen]
-start = "build/flow/txr_top/results/asap7/txr_top/base/6_final.odb"
-keep  = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start  = "build/flow/txr_top/results/asap7/txr_top/base/6_final.def"
+keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "cells_added"
