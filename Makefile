@@ -16,6 +16,8 @@ help:
 -include mk/signoff.mk
 -include mk/handoff.mk
 -include mk/eco.mk
+-include mk/eco_bench.mk
+-include mk/assertions.mk
 -include mk/slice_bench.mk
 -include tools/slice_bench.mk
 -include tools/checks.mk

@@ -119,6 +119,19 @@ module txr_merger
   assign out_credit_request = out_credit_request_q;
 
   // ==========================================================================
+  // Start of the assertions
+  // ==========================================================================
+  // An unknown reset counts as released, so that in a four-state run the
+  // count starts with the first known reset cycle.
+  logic reset_seen;
+
+  txr_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (reset !== 1'b1),
+    .seen  (reset_seen)
+  );
+
+  // ==========================================================================
   // Channels
   // ==========================================================================
   logic [CHANNELS-1:0]                   credit_pin;
@@ -187,7 +200,8 @@ module txr_merger
     assign refetch_valid[c] = refetch_valid_q;
     assign refetch_data[c]  = refetch_data_q;
 
-    a_credit_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    a_credit_bound : assert property (@(posedge clk)
+      disable iff (reset !== 1'b0 || reset_seen !== 1'b1)
       credit_q <= COUNTER_BITS'(CHANNEL_CREDITS));
   end
 

@@ -165,13 +165,29 @@ module txr_merger_buffer
 
   assign head = {head_word, head_retranslate};
 
-  a_no_overrun : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  // An unknown reset counts as released, so that in a four-state run the
+  // count starts with the first known reset cycle.
+  logic reset_seen;
+
+  txr_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (reset !== 1'b1),
+    .seen  (reset_seen)
+  );
+
+  a_no_overrun : assert property (@(posedge clk)
+    disable iff (reset !== 1'b0 || reset_seen !== 1'b1)
     !(write_valid && !pop && used_q == USED_BITS'(DEPTH)));
 
-  a_no_underrun : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_no_underrun : assert property (@(posedge clk)
+    disable iff (reset !== 1'b0 || reset_seen !== 1'b1)
     !(pop && !nonempty_q));
 
-  a_head_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_head_copy : assert property (@(posedge clk)
+    disable iff (reset !== 1'b0 || reset_seen !== 1'b1)
     nonempty_q |-> head_queue_q == head_word[QUEUE_LSB +: QUEUE_BITS]);
 
 endmodule

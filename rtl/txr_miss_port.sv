@@ -168,6 +168,19 @@ module txr_miss_port
   assign accepted   = accept;
 
   // ==========================================================================
+  // Start of the assertions
+  // ==========================================================================
+  // An unknown reset counts as released, so that in a four-state run the
+  // count starts with the first known reset cycle.
+  logic reset_seen;
+
+  txr_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (reset !== 1'b1),
+    .seen  (reset_seen)
+  );
+
+  // ==========================================================================
   // Log credit counters
   // ==========================================================================
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
@@ -183,7 +196,8 @@ module txr_miss_port
       end
     end
 
-    a_log_credit_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    a_log_credit_bound : assert property (@(posedge clk)
+      disable iff (reset !== 1'b0 || reset_seen !== 1'b1)
       log_credit_q[s] <= LOG_COUNT_BITS'(LOG_CREDITS));
   end
 
