@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLOW_BUILD  := $(CURDIR)/build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
 RTL_SOURCES  = $(sort $(wildcard rtl/*.sv))
 
 SLICE_SYNTH   := $(FLOW_BUILD)/txr_slice/synth
@@ -12,15 +13,17 @@ SLICE_VIEWS   := $(FLOW_BUILD)/txr_slice/views
 SLICE_LAYOUT  := flow/txr_slice/config.mk flow/scan_swap.tcl flow/scan_stitch.tcl \
                  flow/slice_macros.tcl flow/slice_bank_row.tcl flow/slice_pdn.tcl \
                  flow/slice_grid.tcl flow/slice_pins.tcl flow/slice_pick_region.tcl \
-                 flow/tapcell.tcl flow/report_placement.tcl
-SLICE_BACKEND := flow/txr_slice/backend.mk flow/slice_cts_pre.tcl flow/slice_cts_post.tcl
+                 flow/tapcell.tcl flow/report_placement.tcl tools/flow.mk
+SLICE_BACKEND := flow/txr_slice/config.mk flow/txr_slice/backend.mk flow/slice_cts_pre.tcl \
+                 flow/slice_cts_post.tcl tools/flow.mk
 
 TOP_SYNTH   := $(FLOW_BUILD)/txr_top/synth
 TOP_RESULTS := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/base
 TOP_LAYOUT  := flow/txr_top/config.mk flow/scan_swap.tcl flow/top_scan_stitch.tcl \
                flow/top_macros.tcl flow/top_pdn.tcl flow/top_pins.tcl flow/tapcell.tcl \
-               flow/report_placement.tcl
-TOP_BACKEND := flow/txr_top/backend.mk flow/top_clock_tree.tcl flow/top_post_cts.tcl
+               flow/report_placement.tcl tools/flow.mk
+TOP_BACKEND := flow/txr_top/config.mk flow/txr_top/backend.mk flow/top_clock_tree.tcl \
+               flow/top_post_cts.tcl tools/flow.mk
 
 # Other targets read these build folders while a run may rebuild them, so
 # every run of a level holds that level's lock, and make looks at its files
@@ -29,27 +32,80 @@ locked = mkdir -p $(FLOW_BUILD) && flock $(FLOW_BUILD)/$(1).lock $(MAKE) --no-pr
 
 .PHONY: synth-slice place-slice cts-slice grt-slice route-slice gds-slice views-slice slice-views \
         signoff-slice synth-top place-top cts-top grt-top route-top gds-top signoff-top picture-top \
-        check-flow-slice check-flow-top check-flow-fail \
+        record-stamps check-flow-slice check-flow-top check-flow-fail \
         check-floorplan check-floorplan-fail ci-flow
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+# Each stage follows the contents of its inputs, not their dates. Its output
+# depends on a stamp in build/flow/stamps, named after the stage, that holds
+# the hashes of the inputs and is rewritten only when they change. The stamp
+# lines and the calls under a lock carry a + so that they run under make -n
+# and -q as well, which then answer for contents.
+#
+# A stage whose output exists but has no stamp yet keeps that output where
+# no input is newer than it, as make judged by dates before. A fresh
+# checkout dates every file after the build, so a build that is known to
+# match the checkout, such as a copy of another checkout's build, is taken
+# over with make record-stamps, which dates every stamp as its output.
+#
+# A stamp is always rewritten while its output is missing. A placement
+# empties the results folder after make has looked at the later outputs, so
+# an unchanged stamp would leave them deleted.
+#
+# $(call record_stamp,OUTPUT[,MORE_INPUTS]) is the recipe of a stamp whose
+# prerequisites are the inputs. MORE_INPUTS are hashed but not made: the
+# top reads them from the slice, which has a lock of its own.
+stamp_inputs = $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^) $(2))
+
+define record_stamp
+@mkdir -p $(@D) && sha256sum $(stamp_inputs) > $@.new
+@if [ -f $(1) ] && { [ "$(FLOW_ADOPT)" = 1 ] || { [ ! -f $@ ] && [ -z "$$(find $(stamp_inputs) -newer $(1))" ]; }; }; then \
+  mv $@.new $@ && touch -r $(1) $@ && echo "$(@F): stamp taken for the existing $(notdir $(1))"; \
+elif [ ! -f $@ ] || [ ! -f $(1) ]; then mv $@.new $@; \
+elif cmp -s $@.new $@; then rm $@.new; \
+else echo "$(@F): changed" $$(awk 'NR == FNR { old[$$2] = $$1; next } old[$$2] != $$1 { print $$2 }' $@ $@.new); \
+  mv $@.new $@; fi
+endef
+
+# $(call keep_if_same,FILE) after a stage puts FILE.last back where FILE
+# came out the same, so that a netlist keeps its date, and dates the stage's
+# stamp as FILE.
+keep_if_same = if cmp -s $(1) $(1).last; then mv $(1).last $(1); else rm -f $(1).last; fi; touch -r $(1) $<
+
+FORCE:
+
+# Takeover of a current build
+record-stamps:
+	$(MAKE) --no-print-directory FLOW_ADOPT=1 gds-top$(if $(wildcard $(SLICE_REPORTS)/6_timing_func.rpt), gds-slice)
 
 # ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
 synth-slice:
-	$(call locked,txr_slice,$(SLICE_SYNTH)/txr_slice.v)
+	+$(call locked,txr_slice,$(SLICE_SYNTH)/txr_slice.v)
 
-$(SLICE_SYNTH)/txr_slice.v: $(RTL_SOURCES) constraints/txr_slice.func.sdc tools/synth.tcl
+$(FLOW_STAMPS)/synth-slice: $(RTL_SOURCES) constraints/txr_slice.func.sdc tools/synth.tcl tools/flow.mk FORCE
+	+$(call record_stamp,$(SLICE_SYNTH)/txr_slice.v)
+
+$(SLICE_SYNTH)/txr_slice.v: $(FLOW_STAMPS)/synth-slice
 	@test -n "$(RTL_SOURCES)" || { echo "no RTL in rtl/"; exit 1; }
 	mkdir -p $(SLICE_SYNTH)
 	printf '%s\n' $(abspath $(RTL_SOURCES)) > $(SLICE_SYNTH)/sources.txt
+	test ! -f $@ || cp -p $@ $@.last
 	$(call synthesize,txr_slice,$(SLICE_SYNTH),constraints/txr_slice.func.sdc,$(SLICE_SYNTH)/sources.txt,,,keep_paths)
+	$(call keep_if_same,$@)
 
 # Each placement starts from an empty results folder, because the flow does
 # not follow a new netlist past its skipped synthesis step.
 place-slice:
-	$(call locked,txr_slice,$(SLICE_RESULTS)/3_place.odb)
+	+$(call locked,txr_slice,$(SLICE_RESULTS)/3_place.odb)
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_SYNTH)/txr_slice.v constraints/txr_slice.func.sdc $(SLICE_LAYOUT)
+$(FLOW_STAMPS)/place-slice: $(SLICE_SYNTH)/txr_slice.v constraints/txr_slice.func.sdc $(SLICE_LAYOUT) FORCE
+	+$(call record_stamp,$(SLICE_RESULTS)/3_place.odb)
+
+$(SLICE_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place-slice
 	rm -rf $(FLOW_BUILD)/txr_slice/results $(FLOW_BUILD)/txr_slice/logs \
 	       $(FLOW_BUILD)/txr_slice/reports $(FLOW_BUILD)/txr_slice/objects
 	mkdir -p $(SLICE_RESULTS)
@@ -57,42 +113,60 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_SYNTH)/txr_slice.v constraints/txr_slice.f
 	cp constraints/txr_slice.func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(call layout,txr_slice,place)
 
-# The stages after placement read backend.mk, which includes config.mk. To
-# restart at a later stage without placing again, hold the earlier database
-# with make -o and its full path.
+# The stages after placement read backend.mk, which includes config.mk, so
+# a change to backend.mk or a hook restarts the flow at the clock tree and
+# leaves placement alone.
 slice_backend = $(call layout,txr_slice,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk $(2))
 
 cts-slice:
-	$(call locked,txr_slice,$(SLICE_RESULTS)/4_cts.odb)
+	+$(call locked,txr_slice,$(SLICE_RESULTS)/4_cts.odb)
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb constraints/txr_slice.func.sdc $(SLICE_BACKEND)
+$(FLOW_STAMPS)/cts-slice: $(SLICE_RESULTS)/3_place.odb constraints/txr_slice.func.sdc $(SLICE_BACKEND) FORCE
+	+$(call record_stamp,$(SLICE_RESULTS)/4_cts.odb)
+
+$(SLICE_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts-slice
 	$(call slice_backend,do-cts)
 
 # Global routing is kept as a stage of its own, since congestion and timing
 # are judged there before detailed routing.
 grt-slice:
-	$(call locked,txr_slice,$(SLICE_RESULTS)/5_1_grt.odb)
+	+$(call locked,txr_slice,$(SLICE_RESULTS)/5_1_grt.odb)
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+$(FLOW_STAMPS)/grt-slice: $(SLICE_RESULTS)/4_cts.odb $(SLICE_BACKEND) FORCE
+	+$(call record_stamp,$(SLICE_RESULTS)/5_1_grt.odb)
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt-slice
 	$(call slice_backend,do-5_1_grt)
 
 route-slice:
-	$(call locked,txr_slice,$(SLICE_RESULTS)/5_route.odb)
+	+$(call locked,txr_slice,$(SLICE_RESULTS)/5_route.odb)
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/route-slice: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_BACKEND) FORCE
+	+$(call record_stamp,$(SLICE_RESULTS)/5_route.odb)
+
+$(SLICE_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route-slice
 	$(call slice_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The final stage writes the database, DEF, netlist, parasitics and GDS. Both
-# modes are then timed on the extracted parasitics.
+# modes are then timed on the extracted parasitics. The GDS writer records
+# the time of writing in the file, so those times are set to zero, to make a
+# rebuilt GDS equal to the last one.
 gds-slice:
-	$(call locked,txr_slice,$(SLICE_RESULTS)/6_final.gds $(SLICE_REPORTS)/6_timing_func.rpt)
+	+$(call locked,txr_slice,$(SLICE_RESULTS)/6_final.gds $(SLICE_REPORTS)/6_timing_func.rpt)
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+$(FLOW_STAMPS)/gds-slice: $(SLICE_RESULTS)/5_route.odb $(SLICE_BACKEND) scripts/gds_fixed_time.py FORCE
+	+$(call record_stamp,$(SLICE_RESULTS)/6_final.gds)
+
+$(SLICE_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-slice
 	$(call slice_backend,do-finish)
 	$(call slice_backend,do-gds)
+	python3 scripts/gds_fixed_time.py $@
 
-$(SLICE_REPORTS)/6_timing_func.rpt: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc \
-                                    constraints/txr_slice.shift.sdc flow/slice_timing.tcl
+$(FLOW_STAMPS)/timing-slice: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc \
+                             constraints/txr_slice.shift.sdc flow/slice_timing.tcl $(SLICE_BACKEND) FORCE
+	+$(call record_stamp,$(SLICE_REPORTS)/6_timing_func.rpt,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
+
+$(SLICE_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/timing-slice
 	for mode in func shift; do \
 	  $(call layout_script,txr_slice,flow/slice_timing.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
 	    TIMING_DATABASE=6_final.odb TIMING_SPEF=6_final.spef \
@@ -100,20 +174,31 @@ $(SLICE_REPORTS)/6_timing_func.rpt: $(SLICE_RESULTS)/6_final.gds constraints/txr
 	done
 
 # Views of the routed slice for the top: LEF, and Liberty at the fast,
-# typical and slow corners, each in a session of its own. The top depends on
-# slice-views.
+# typical and slow corners, one corner in each run. They are written
+# to new/ first, and a view equal to the last one keeps its file and date.
+# The top depends on slice-views.
 views-slice slice-views:
-	$(call locked,txr_slice,$(SLICE_VIEWS)/txr_slice.lef)
+	+$(call locked,txr_slice,$(SLICE_VIEWS)/txr_slice.lef)
 
-$(SLICE_VIEWS)/txr_slice.lef: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc flow/level_views.tcl
-	mkdir -p $(SLICE_VIEWS)
-	grep -v '^set_driving_cell' constraints/txr_slice.func.sdc > $(SLICE_VIEWS)/txr_slice.views.sdc
+$(FLOW_STAMPS)/views-slice: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc flow/level_views.tcl \
+                            $(SLICE_BACKEND) FORCE
+	+$(call record_stamp,$(SLICE_VIEWS)/txr_slice.lef,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
+
+$(SLICE_VIEWS)/txr_slice.lef: $(FLOW_STAMPS)/views-slice
+	rm -rf $(SLICE_VIEWS)/new
+	mkdir -p $(SLICE_VIEWS)/new
+	grep -v '^set_driving_cell' constraints/txr_slice.func.sdc > $(SLICE_VIEWS)/new/txr_slice.views.sdc
 	for corner in fast typical slow; do \
 	  $(call layout_script,txr_slice,flow/level_views.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
 	    CORNERS=$$corner VIEWS_DATABASE=6_final.odb VIEWS_SPEF=6_final.spef \
-	    VIEWS_SDC=$(SLICE_VIEWS)/txr_slice.views.sdc VIEWS_DIR=$(SLICE_VIEWS) \
+	    VIEWS_SDC=$(SLICE_VIEWS)/new/txr_slice.views.sdc VIEWS_DIR=$(SLICE_VIEWS)/new \
 	    RUN_LOG_NAME_STEM=slice_views_$$corner) || exit 1; \
 	done
+	for view in $(SLICE_VIEWS)/new/*; do \
+	  cmp -s $$view $(SLICE_VIEWS)/$${view##*/} || mv $$view $(SLICE_VIEWS)/; \
+	done
+	rm -rf $(SLICE_VIEWS)/new
+	touch -r $@ $<
 
 # Whole sign-off of the routed slice, with its figures added to
 # runs/signoff.csv. A run takes 20 minutes or more and up to 36 GB, so only
@@ -131,19 +216,35 @@ signoff-slice: views-slice
 SLICE_VIEW_SLOW := $(SLICE_VIEWS)/txr_slice_slow.lib
 
 synth-top:
-	$(call locked,txr_top,$(TOP_SYNTH)/txr_top.v)
+	+$(call locked,txr_top,$(TOP_SYNTH)/txr_top.v)
 
-$(TOP_SYNTH)/txr_top.v: $(RTL_SOURCES) constraints/txr_top.func.sdc tools/synth.tcl $(wildcard $(SLICE_VIEW_SLOW))
+$(FLOW_STAMPS)/synth-top: $(RTL_SOURCES) constraints/txr_top.func.sdc tools/synth.tcl tools/flow.mk FORCE
+	+$(call record_stamp,$(TOP_SYNTH)/txr_top.v,$(wildcard $(SLICE_VIEW_SLOW)))
+
+$(TOP_SYNTH)/txr_top.v: $(FLOW_STAMPS)/synth-top
 	@test -n "$(RTL_SOURCES)" || { echo "no RTL in rtl/"; exit 1; }
 	mkdir -p $(TOP_SYNTH)
 	printf '%s\n' $(abspath $(RTL_SOURCES)) > $(TOP_SYNTH)/sources.txt
+	test ! -f $@ || cp -p $@ $@.last
 	$(call synthesize,txr_top,$(TOP_SYNTH),constraints/txr_top.func.sdc,$(TOP_SYNTH)/sources.txt,txr_slice,$(SLICE_VIEW_SLOW))
+	$(call keep_if_same,$@)
 
-place-top: slice-views
-	$(call locked,txr_top,$(TOP_RESULTS)/3_place.odb)
+# Every layout stage of the top reads the slice's LEF and Liberty views, and
+# the last one merges its GDS. Each top target brings the slice up to date
+# first under the slice's lock, and its stages then hash those files as
+# they stand.
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/txr_slice.lef $(SLICE_VIEWS)/txr_slice_fast.lib \
+                    $(SLICE_VIEWS)/txr_slice_typical.lib $(SLICE_VIEW_SLOW)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_SYNTH)/txr_top.v constraints/txr_top.func.sdc $(TOP_LAYOUT) \
-                            $(SLICE_VIEWS)/txr_slice.lef
+place-top cts-top grt-top route-top gds-top: slice-views
+
+place-top:
+	+$(call locked,txr_top,$(TOP_RESULTS)/3_place.odb)
+
+$(FLOW_STAMPS)/place-top: $(TOP_SYNTH)/txr_top.v constraints/txr_top.func.sdc $(TOP_LAYOUT) FORCE
+	+$(call record_stamp,$(TOP_RESULTS)/3_place.odb,$(SLICE_VIEW_FILES))
+
+$(TOP_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place-top
 	rm -rf $(FLOW_BUILD)/txr_top/results $(FLOW_BUILD)/txr_top/logs \
 	       $(FLOW_BUILD)/txr_top/reports $(FLOW_BUILD)/txr_top/objects
 	mkdir -p $(TOP_RESULTS)
@@ -151,41 +252,53 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_SYNTH)/txr_top.v constraints/txr_top.func.sdc 
 	cp constraints/txr_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call layout,txr_top,place)
 
-# The stages after placement read backend.mk, which includes config.mk. The
-# placed top depends on the slice's views, and they on the slice's own run,
-# so to go on from a placement without following that chain, hold the
-# placed database with make -o and its full path.
+# The stages after placement read backend.mk, which includes config.mk, so
+# a change to backend.mk or a hook restarts the flow at the clock tree.
 top_backend = $(call layout,txr_top,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_top/backend.mk $(2))
 
 cts-top:
-	$(call locked,txr_top,$(TOP_RESULTS)/4_cts.odb)
+	+$(call locked,txr_top,$(TOP_RESULTS)/4_cts.odb)
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb constraints/txr_top.func.sdc $(TOP_BACKEND)
+$(FLOW_STAMPS)/cts-top: $(TOP_RESULTS)/3_place.odb constraints/txr_top.func.sdc $(TOP_BACKEND) FORCE
+	+$(call record_stamp,$(TOP_RESULTS)/4_cts.odb,$(SLICE_VIEW_FILES))
+
+$(TOP_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts-top
 	$(call top_backend,do-cts)
 
 # Global routing is a stage of its own, where congestion and timing are
 # judged before detailed routing.
 grt-top:
-	$(call locked,txr_top,$(TOP_RESULTS)/5_1_grt.odb)
+	+$(call locked,txr_top,$(TOP_RESULTS)/5_1_grt.odb)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(FLOW_STAMPS)/grt-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BACKEND) FORCE
+	+$(call record_stamp,$(TOP_RESULTS)/5_1_grt.odb,$(SLICE_VIEW_FILES))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt-top
 	$(call top_backend,do-5_1_grt)
 
 route-top:
-	$(call locked,txr_top,$(TOP_RESULTS)/5_route.odb)
+	+$(call locked,txr_top,$(TOP_RESULTS)/5_route.odb)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/route-top: $(TOP_RESULTS)/5_1_grt.odb $(TOP_BACKEND) FORCE
+	+$(call record_stamp,$(TOP_RESULTS)/5_route.odb,$(SLICE_VIEW_FILES))
+
+$(TOP_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route-top
 	$(call top_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The final stage writes the database, the DEF for sign-off, the netlist
 # and the parasitics, then the GDS with the slice's merged in once it
-# exists. A new slice GDS comes with new views, which place the top again.
+# exists, its time stamps set to zero as for the slice.
 gds-top:
-	$(call locked,txr_top,$(TOP_RESULTS)/6_final.gds)
+	+$(call locked,txr_top,$(TOP_RESULTS)/6_final.gds)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/top_layer_rc.tcl
+$(FLOW_STAMPS)/gds-top: $(TOP_RESULTS)/5_route.odb $(TOP_BACKEND) flow/top_layer_rc.tcl \
+                        scripts/gds_fixed_time.py FORCE
+	+$(call record_stamp,$(TOP_RESULTS)/6_final.gds,$(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds))
+
+$(TOP_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-top
 	$(call top_backend,do-finish)
 	$(call top_backend,do-gds)
+	python3 scripts/gds_fixed_time.py $@
 
 # Whole sign-off of the routed top, one whole run on a machine at a time.
 # The bump feed points are written from the final DEF first.
@@ -194,7 +307,7 @@ signoff-top: gds-top
 	signoff run signoff/txr_top.toml -j $(SIGNOFF_CORES)
 
 # Picture of the routed top, drawn by OpenROAD from the final DEF
-picture-top: $(TOP_RESULTS)/6_final.gds
+picture-top: gds-top
 	mkdir -p $(FLOW_BUILD)/txr_top/picture doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
 	  PICTURE_SLICE_LEF=$(SLICE_VIEWS)/txr_slice.lef PICTURE_FILE=$(FLOW_BUILD)/txr_top/picture/txr_top.png \
