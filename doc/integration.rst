@@ -1,64 +1,290 @@
-=====================================
+=================================
 Blencathra-TXR Integration Notes
-=====================================
+=================================
 
-1 Deliverables
+1 Design
+========
+
+Blencathra-TXR is integrated as one hardened block, ``txr_top``, of 449.712
+by 205.200 um in ASAP7. It contains eight copies of the hardened slice
+``txr_slice`` (101.628 by 85.590 um), placed in two rows of four around the
+spine, and runs from one clock, ``core_clk``, at 1.0 GHz. Its ports and
+registers are described in the Blencathra-TXR Interface, and its timing
+inside in the Blencathra-TXR Specification.
+
+The block exists in two revisions. The base revision is laid out at both
+levels, each with a whole sign-off run (section 10). The ECO revision
+changes only the slice, in which the hold enable's input is driven from the
+reset by one added inverter on fill sites of the routed base slice, with
+the touched nets routed again. The top of the ECO revision is the base top,
+frozen in netlist, placement and wiring, with the ECO slice's GDS merged in
+its place. Pins, outline and abstract are the same in both revisions.
+
+2 Hand-off files
+================
+
+``make handoff`` writes the files of each revision into
+``build/handoff/base/`` and ``build/handoff/eco/``, together with a
+``manifest.txt`` that gives the sha256 of every file, its source and the
+sign-off run that made each netlist and parasitics file. A revision is
+written only when the whole sign-off run of each of its levels exists, each
+level's GDS is the one that its run read, and the slice views are the ones
+that the top's run read.
+
+The files of one revision are listed in the following table.
+
+=============================== ===============================================================
+File                            Use
+=============================== ===============================================================
+``gds/txr_top.gds``             chip assembly, with the eight slices merged
+``gds/txr_slice.gds``           the slice alone
+``lef/txr_top.lef``             chip floorplan and routing, with pins, supply straps and
+                                obstructions
+``lef/txr_slice.lef``           flat analysis of the top with the slice as a block
+``lib/txr_top_<corner>.lib``    chip timing with the block as a black box, at ``slow`` (SS),
+                                ``typical`` (TT) and ``fast`` (FF)
+``lib/txr_slice_<corner>.lib``  timing of the top's netlist with the slices as blocks
+``netlist/<level>.v``           netlist of each level, from its sign-off run
+``spef/<level>.<corner>.spef``  parasitics of each level at SS, TT and FF, from its sign-off run
+``sdc/<level>.<mode>.sdc``      constraints of each level in the ``func`` and ``shift`` modes
+=============================== ===============================================================
+
+Each Liberty view is written by a run of the layout tool with one corner
+loaded, because with several loaded the fast view takes the slow
+clock-to-output. The views are timed from constraints without the clock
+port's driving cell. For flat timing, the top's netlist is linked with the
+slice's netlist, and each slice's parasitics are read under the path of its
+instance.
+
+The constraints read the sign-off command's SDC procedures, which place the
+port budgets at the mean clock arrival of the registers (section 6). They
+load only where those procedures are installed.
+
+The ring macro ``fakeregfile_128x64`` has no layout in the kit. It is an
+empty cell in both GDS files, and its timing view is typical only, derated
+by 10% either way in every mode.
+
+3 Revisions at the ports
+========================
+
+Ports, registers, transfers, latencies and rates are the same in both
+revisions, as is the order of the refetches of each queue. In the base
+revision a slice takes one token at a time from its ready queues in round
+robin. In the ECO revision a slice sends the next two tokens of a queue back
+to back when they share a ring word, so the refetches of different queues of
+one slice leave in pairs (Blencathra-TXR Interface, section 7). A receiver
+that relies only on the order within each queue needs no change.
+
+4 Pins and layers
+=================
+
+The pins of ``txr_top`` are listed in the following table, from the
+abstract of the hand-off. Positions are in um from the southwest corner.
+
+====== ===================== ======== =================================================
+Edge   Position              Layers   Pins
+====== ===================== ======== =================================================
+west   y = 2.0, 3.0, 4.0     M4       ``core_clk``, ``core_rst_n``, ``csr_rst_n``
+west   y = 92.0 to 93.4      M4, M6   ``cpl_``, ``inv_``
+south  x = 194.9 to 254.8    M5, M7   ``miss_``, ``refetch0_``, ``refetch1_``
+north  x = 184.9 to 264.9    M5, M7   ``axil_``, ``csr_phase``
+east   y = 92.0 to 113.2     M4, M6   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+none   straps over the block M9       ``VDD``, ``VSS``
+====== ===================== ======== =================================================
+
+The abstract obstructs M1 to M9 over the whole outline, so the chip reaches
+each signal pin at the block's edge on the layer given.
+
+Each supply pin is a set of 2 um M9 straps over the full height of the
+block, two of each rail under every bump column of section 8. Their centres
+lie at x = 19 and 27 um for ``VDD`` and 44 and 52 um for ``VSS``, repeated
+every 50 um, with one ``VSS`` strap at x = 444 um under the column at the
+east edge.
+
+Inside the block, every signal pin of a slice lies on its spine edge (south
+in the master orientation) on M5, with ``clk`` at the middle of that edge,
+inputs west of it and outputs east of it. The slice routes on M1 to M6 and
+has horizontal M6 straps as its supply pins. The top feeds them from M7
+straps and uses M7 over the slices to reach its north and south pins.
+
+5 Clocks
+========
+
+``core_clk`` enters at the southwest corner and must be a 1.0 GHz clock.
+The block's tree runs as a trunk to the spine centre and then as a balanced
+tree to the eight slice clock pins and the spine's registers. ``csr_clk`` is
+generated inside the block by a clock gate that passes every other
+``core_clk`` edge, and is not a port. An AXI4-Lite master samples and drives
+the ``axil_`` ports on the ``core_clk`` edges that end a cycle in which
+``csr_phase`` is high.
+
+The measured insertion and skew of the base revision are listed in the
+following table. The flat figures come from ``make flat-timing`` on the
+netlists and parasitics of the runs slice-signoff-2 and top-signoff-2 (Runs
+signoff-2: Both Levels on the Frozen RTL, sections 3 and 4). The level
+figures come from those runs and count only the registers of their own level.
+
+===================================== ============ ==================== ===================
+Figure at SS                          Budget       Measured             Run
+===================================== ============ ==================== ===================
+``core_clk`` insertion, flat          ≤ 600 ps     496.3 ps             flat, signoff-2
+``csr_clk`` insertion, flat           ≤ 700 ps     453.5 ps             flat, signoff-2
+``core_clk`` skew across both levels  ≤ 100 ps     52.5 ps              flat, signoff-2
+Top registers, latency and skew       about 400 ps 439 ps, 42.9 ps      top-signoff-2
+Slice registers, latency and skew     about 200 ps 173 ps, 25.6 ps      slice-signoff-2
+===================================== ============ ==================== ===================
+
+The flat skew is taken over 41,268 registers of both levels.
+
+The ECO revision keeps the clock trees of both levels, and its insertion and
+skew have not been measured.
+
+6 Port budgets
 ==============
 
-The block is delivered as two hardened levels, ``txr_slice`` (eight copies)
-and ``txr_top``, each with the views listed in the following table. ``make
-handoff`` builds them from a clean checkout into ``build/handoff/``.
+Every port is registered directly behind its pin. A budget is the part of
+the cycle that lies outside the block, counted from the mean clock arrival
+at the block's registers rather than from the ``core_clk`` pin, so the
+chip's registers on these paths must be clocked with that arrival. The
+minimum outside delay is 0 ps. Every input is driven by
+``BUFx2_ASAP7_75t_L``, every output drives 5 fF, the clock uncertainty is
+30 ps for setup and 8 ps for hold, and cell and net delays are derated by 5%
+either way.
 
-=============== ======================================================
-View            Contents
-=============== ======================================================
-GDS             ``txr_top.gds`` with the slices merged, and ``txr_slice.gds``
-LEF             abstract of ``txr_top`` and of ``txr_slice``
-Liberty         timing views of both levels at the slow and fast corners
-netlist         final Verilog netlists of both levels
-SPEF            extracted parasitics of both levels at each corner
-SDC             constraints of both levels in the ``func`` and ``shift`` modes
-=============== ======================================================
+The budgets of the ``func`` mode are listed in the following table.
 
-The macro ``fakeregfile_128x64`` has no layout in the kit. It is a black box
-in the GDS and in the decks, and its timing view is typical only. Figures that
-rest on it are estimates.
+============================================= ========== ========== ==========
+Ports                                         Clock      Input      Output
+============================================= ========== ========== ==========
+``miss_valid``, ``miss_data``, ``miss_ready`` core_clk   450 ps     450 ps
+``cpl_valid``, ``cpl_tag``                    core_clk   400 ps
+``inv_valid``, ``inv_queue``, ``inv_ready``   core_clk   400 ps     400 ps
+``refetchN_valid``, ``refetchN_data``         core_clk              500 ps
+``refetchN_credit``                           core_clk   450 ps
+``csr_phase``                                 core_clk              500 ps
+``axil_``                                     csr_clk    900 ps     900 ps
+``scan_in``, ``scan_out``                     core_clk   500 ps     500 ps
+============================================= ========== ========== ==========
 
-2 Clocks and resets
-===================
+``csr_clk`` has a 2 ns period. The scan ports are checked for hold only in
+this mode, because ``scan_en`` is 0. ``core_rst_n`` and ``csr_rst_n`` have
+no clocked budget and no hold check. The wire from each pin to its
+synchronizer must stay within 1000 ps. In the ``shift`` mode every port has
+2000 ps of the 10 ns period outside the block.
 
-``core_clk`` must be a 1.0 GHz clock from the host interface clock generator,
-entering at the southwest corner pin. ``csr_clk`` is generated inside the block
-and is not a port. The AXI4-Lite master must sample and drive the ``axil_``
-ports on the ``core_clk`` edges that end a cycle in which ``csr_phase`` is
-high, or run from its own copy of the divided clock aligned to it.
+Inside the block, every slice pin faces a register of the top placed beside
+it, and 300 ps of each cycle lie outside the slice in both modes.
 
-``core_rst_n`` and ``csr_rst_n`` are asynchronous and active low. Each is
-synchronized inside the block, so it must be held low for at least four
-``core_clk`` cycles. ``core_rst_n`` must also reset the fetcher's refetch
-receiver, because the block's refetch credit counters restart full.
-
-3 Sender rules
-==============
-
-The fetcher must keep the four sender rules of the Blencathra-TXR
-Specification, section 7. The engine does not check them. An entry to a full
-queue stalls the miss path and sets ``STATUS.overflow`` rather than losing a
-token, and a waiting queue whose completion was lost is recovered by a write
-to ``RELEASE``.
-
-4 Test
-======
-
-In the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and ``core_clk``
-runs at 100 MHz. The eight chains run from ``scan_in[k]`` to ``scan_out[k]``.
-ASAP7 scan flops have only an inverted output, so a chain may invert. The
-chains of the top are 5,166 or 5,167 flops long, and ``make scan-shift`` lists
-the length and inversion of each and shifts a pattern through it.
-
-5 Power
+7 Reset
 =======
 
-The top's supply pins are its M9 mesh. The bump grid that the IR-drop figures
-assume is given in the Blencathra-TXR Specification, section 11. Each ring
-macro is counted as 2.5 mW.
+``core_rst_n`` and ``csr_rst_n`` are asynchronous and active low. Each
+passes a two-stage synchronizer and two pipeline registers, and every
+register takes its reset value at a clock edge, so ``core_clk`` must run
+while a reset is held. The fetcher's refetch receiver must be reset by the
+same ``core_rst_n``, because the block's refetch credits restart full (8 per
+channel).
+
+The release of the core reset is listed in the following table, where e is
+the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled
+high (Blencathra-TXR Specification, section 5).
+
+===================== =======================================================
+Cycle                 Event
+===================== =======================================================
+up to e+2             internal core reset asserted, ``miss_ready`` and
+                      ``inv_ready`` low, no refetch valid, credits on the
+                      pins ignored
+e+3                   first cycle without reset, ``miss_ready`` and
+                      ``inv_ready`` high
+e+5, e+7              ``csr_clk`` edges at the end of the cycle reset the CSR
+                      block
+e+9                   ``csr_phase`` high, first working ``csr_clk`` edge at
+                      the end of the cycle, after which the AXI4-Lite ready
+                      outputs are high
+e+11                  first ``csr_clk`` edge, at the end of the cycle, at
+                      which an AXI4-Lite transfer can complete
+===================== =======================================================
+
+``csr_rst_n`` alone resets the CSR registers only. ``csr_clk`` keeps running
+and the datapath keeps working. The counters and ``STATUS`` flags are reset
+by ``core_rst_n`` only.
+
+8 Power
+=======
+
+The supply is 0.7 V. The static IR-drop limit of 3% (21 mV) per rail is
+split between the levels, whose drops add, as listed in the following table
+(Blencathra-TXR Specification, section 11). The power is that of the
+sign-off workload at TT, and the top's figure includes its eight slices,
+each counted with its own run's power.
+
+============== ============ ===================== ======================= ===============
+Level          Power        Drop limit per rail   Measured drop           Run
+============== ============ ===================== ======================= ===============
+``txr_slice``  39.2 mW      0.5% (3.5 mV)         VSS 0.27%, VDD 0.26%    slice-signoff-2
+``txr_top``    318.3 mW     2.5% (17.5 mV)        see README              top-signoff-2
+both levels                 3% (21 mV)            see README
+============== ============ ===================== ======================= ===============
+
+Of the top's 318.3 mW, 313.3 mW are the eight slices and 5.0 mW the top's
+own logic. Each ring macro counts as 2.5 mW.
+
+The figures assume the bump grid that the chip must provide over the block.
+``VDD`` bumps lie on a 50 by 50 um grid starting at (25 um, 25 um) from the
+southwest corner, and ``VSS`` bumps on the same grid shifted by 25 um in x.
+Each bump is a 16 um square pad on M9 over the straps of section 4, which
+gives 36 bumps of each rail.
+
+9 Test
+======
+
+The test modes are listed in the following table.
+
+======== ============= =========== ========== ======================================
+Mode     ``scan_mode`` ``scan_en`` core_clk   Behaviour
+======== ============= =========== ========== ======================================
+func     0             0           1.0 GHz    normal operation
+shift    1             1           100 MHz    every register shifts on ``core_clk``
+======== ============= =========== ========== ======================================
+
+``scan_mode`` holds both internal resets inactive, bypassing the
+synchronizers, and holds the ``csr_clk`` gate open. Every clock gate's test
+enable is ``scan_en``. Every functional register is a scan flop except the
+first stage of each synchronizer, and ASAP7 scan flops have only an inverted
+output, so a chain may invert.
+
+Chain k runs from ``scan_in[k]`` through the top's own flops of chain k and
+then through slice k's four chains in series to ``scan_out[k]``. The chains
+are listed in the following table, from ``make scan-shift`` on the layouts
+of the signoff-2 runs, which shifted a pattern through every chain. Each
+slice's chains 0 to 3 hold 1,170, 1,171, 1,170 and 1,171 flops, and its
+chains 1 and 3 invert. The ECO revision keeps the base's chains.
+
+========= ============ =========== =========
+Chains    Length       Top's own   Inverts
+========= ============ =========== =========
+0 to 3    5,167        485         yes
+4 to 7    5,166        484         no
+========= ============ =========== =========
+
+10 Not signed off
+=================
+
+The following items are open or unchecked.
+
+* The top's static IR drop and the summed drop of both levels are open (see
+  README). The top's verdict is SIGNOFF OPEN, and the block is not signed
+  off.
+* The ECO revision has no whole sign-off run of either level, so
+  ``make handoff`` stops at that revision and writes the base revision only.
+* The ring macro's timing is typical only and it has no layout, so the
+  figures that rest on it are estimates.
+* The three parasitics files of each level are identical, because the
+  sign-off extraction gives the same RC at SS, TT and FF.
+* The Liberty views leave out path exceptions with ``-to`` or ``-through``,
+  so they can be tighter than the block. The sign-off command does not
+  compare a level's Liberty with its layout.
+* No capture mode (``scan_mode`` 1, ``scan_en`` 0) is constrained or timed.
+* The sign-off DRC deck ran on a sample of windows, as it does on every die
+  of this size.

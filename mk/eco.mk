@@ -40,7 +40,11 @@ ECO_SLICE_SYNTH := $(CURDIR)/$(ECO_BUILD)/flow/txr_slice/synth
 
 eco-synth-slice: $(ECO_SLICE_SYNTH)/txr_slice.v
 
-$(ECO_SLICE_SYNTH)/txr_slice.v: $(ECO_BUILD)/sources.done constraints/txr_slice.func.sdc tools/synth.tcl
+$(FLOW_STAMPS)/eco-synth-slice: $(ECO_BUILD)/sources.done constraints/txr_slice.func.sdc tools/synth.tcl \
+                                tools/flow.mk FORCE
+	+$(call record_stamp,$(ECO_SLICE_SYNTH)/txr_slice.v,$(wildcard $(ECO_BUILD)/rtl/*.sv))
+
+$(ECO_SLICE_SYNTH)/txr_slice.v: $(FLOW_STAMPS)/eco-synth-slice
 	mkdir -p $(ECO_SLICE_SYNTH)
 	printf '%s\n' $(abspath $(wildcard $(ECO_BUILD)/rtl/*.sv)) > $(ECO_SLICE_SYNTH)/sources.txt
 	$(call synthesize,txr_slice,$(ECO_SLICE_SYNTH),constraints/txr_slice.func.sdc,$(ECO_SLICE_SYNTH)/sources.txt,,,keep_paths)
@@ -58,21 +62,31 @@ SLICE_ECO_VIEWS   := $(FLOW_BUILD)/txr_slice/views-eco
 slice_eco = $(call layout,txr_slice,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk FLOW_VARIANT=eco $(2))
 
 eco-slice:
-	$(call locked,txr_slice,$(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_REPORTS)/6_timing_func.rpt)
+	+$(call locked,txr_slice,$(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_REPORTS)/6_timing_func.rpt)
 
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/slice_eco.tcl
+$(FLOW_STAMPS)/eco-slice: $(SLICE_RESULTS)/6_final.odb flow/slice_eco.tcl $(SLICE_BACKEND) FORCE
+	+$(call record_stamp,$(SLICE_ECO_RESULTS)/6_1_fill.odb)
+
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco-slice
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS) $(FLOW_BUILD)/txr_slice/logs/asap7/txr_slice/eco
 	mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	$(call slice_eco,run,RUN_SCRIPT=$(CURDIR)/flow/slice_eco.tcl RUN_LOG_NAME_STEM=slice_eco \
 	  ECO_START_DATABASE=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc)
 
-$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb
+$(FLOW_STAMPS)/eco-gds-slice: $(SLICE_ECO_RESULTS)/6_1_fill.odb scripts/gds_fixed_time.py FORCE
+	+$(call record_stamp,$(SLICE_ECO_RESULTS)/6_final.gds)
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco-gds-slice
 	$(call slice_eco,do-6_report)
 	$(call slice_eco,do-gds)
+	python3 scripts/gds_fixed_time.py $@
 
-$(SLICE_ECO_REPORTS)/6_timing_func.rpt: $(SLICE_ECO_RESULTS)/6_final.gds constraints/txr_slice.func.sdc \
-                                        constraints/txr_slice.shift.sdc flow/slice_timing.tcl
+$(FLOW_STAMPS)/eco-timing-slice: $(SLICE_ECO_RESULTS)/6_final.gds constraints/txr_slice.func.sdc \
+                                  constraints/txr_slice.shift.sdc flow/slice_timing.tcl FORCE
+	+$(call record_stamp,$(SLICE_ECO_REPORTS)/6_timing_func.rpt)
+
+$(SLICE_ECO_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/eco-timing-slice
 	for mode in func shift; do \
 	  $(call layout_script,txr_slice,flow/slice_timing.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
 	    FLOW_VARIANT=eco TIMING_DATABASE=6_final.odb TIMING_SPEF=6_final.spef \
@@ -82,7 +96,11 @@ $(SLICE_ECO_REPORTS)/6_timing_func.rpt: $(SLICE_ECO_RESULTS)/6_final.gds constra
 # Views of the ECO slice for the ECO top, one corner in each session
 eco-views-slice: $(SLICE_ECO_VIEWS)/txr_slice.lef
 
-$(SLICE_ECO_VIEWS)/txr_slice.lef: $(SLICE_ECO_RESULTS)/6_final.gds constraints/txr_slice.func.sdc flow/level_views.tcl
+$(FLOW_STAMPS)/eco-views-slice: $(SLICE_ECO_RESULTS)/6_final.gds constraints/txr_slice.func.sdc \
+                                 flow/level_views.tcl FORCE
+	+$(call record_stamp,$(SLICE_ECO_VIEWS)/txr_slice.lef)
+
+$(SLICE_ECO_VIEWS)/txr_slice.lef: $(FLOW_STAMPS)/eco-views-slice
 	mkdir -p $(SLICE_ECO_VIEWS)
 	grep -v '^set_driving_cell' constraints/txr_slice.func.sdc > $(SLICE_ECO_VIEWS)/txr_slice.views.sdc
 	for corner in fast typical slow; do \
@@ -103,14 +121,18 @@ TOP_ECO_FILES   := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 .PHONY: eco-top
 
 eco-top:
-	$(call locked,txr_top,$(TOP_ECO_RESULTS)/6_final.gds)
+	+$(call locked,txr_top,$(TOP_ECO_RESULTS)/6_final.gds)
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(SLICE_ECO_RESULTS)/6_final.gds
-	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS)
+$(FLOW_STAMPS)/eco-top: $(TOP_RESULTS)/6_final.gds $(SLICE_ECO_RESULTS)/6_final.gds scripts/gds_fixed_time.py FORCE
+	+$(call record_stamp,$(TOP_ECO_RESULTS)/6_final.gds)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco-top
+	rm -rf $(TOP_ECO_RESULTS) $(FLOW_BUILD)/txr_top/logs/asap7/txr_top/eco
+	mkdir -p $(TOP_ECO_RESULTS) $(FLOW_BUILD)/txr_top/logs/asap7/txr_top/eco
 	cp $(addprefix $(TOP_RESULTS)/,$(TOP_ECO_FILES)) $(TOP_ECO_RESULTS)/
 	$(call layout,txr_top,do-gds,DESIGN_CONFIG=$(CURDIR)/flow/txr_top/backend.mk FLOW_VARIANT=eco \
 	  ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds GDS_ALLOW_EMPTY=fakeregfile.*)
+	python3 scripts/gds_fixed_time.py $@
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO revision
