@@ -18,12 +18,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # a pair every 2.7 um. Sign-off feeds a slice's current into the middle of
 # each supply pin, so the offset puts a strap of either rail within 1.03 um
 # of the middle of all four slice columns.
-# M8 and M9 form the mesh that the bumps feed, densest over the two rows of
-# slices.
+# M8 and M9 form the mesh that the bumps feed. M8 alternates the rails at a
+# 3.2 um pitch, 2 um wide and 1.2 um apart, the densest that the deck's
+# spacing of wide metal allows. All M8 straps come from one stripe command,
+# because pdngen drops a strap of a later command that stands between two
+# straps of an earlier one: interleaved sets over the slice rows kept only
+# one rail's straps.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -31,44 +34,19 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.576 -pitch 2.7  -offset 0.862
-add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.2   -pitch 19.2 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.2   -pitch 6.4  -offset 4.0
 
-# The M9 straps lie under the bumps: two of each rail under every column of
-# its 16 um pads, 6 um west and 2 um east of the pad centre. VDD columns
-# stand at 25 um + 50 um k from the die's west edge and VSS columns 25 um
-# further east. M8 and M9 straps are 2 um wide, the deck's largest width.
-# Offsets count from the core's edge to the strap centre. pdngen drops a
-# strap that stands within about 4 um of another of its rail, so a third
-# and fourth strap under a pad would need centres 4.67 um apart.
+# The M9 straps lie under the bumps: four of each rail under every column
+# of its 16 um pads, 4.67 um apart and centred on the pad, so that the
+# outer two lie 7 um from the pad centre on either side. VDD columns stand at
+# 25 um + 50 um k from the die's west edge and VSS columns 25 um further
+# east. M8 and M9 straps are 2 um wide, the deck's largest width. Offsets
+# count from the core's edge to the strap centre. pdngen drops a strap that
+# stands within about 4 um of another of its rail.
 foreach {net column} {VDD 25.0 VSS 50.0} {
-  foreach side {-6.0 2.0} {
+  foreach side {-7.0 -2.333 2.333 7.0} {
     add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 50.0 \
       -offset [expr {$column + $side - $core_x}] -nets $net
-  }
-}
-
-# Denser M8 over the slice rows: two more sets of pairs between those of the
-# base mesh bring the pitch there to 6.4 um, near the densest that the
-# deck's 1 um spacing of wide metal allows. The spine keeps 19.2 um, since
-# its cells draw little and have their own M5 and M6 straps.
-set row_bands [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "txr_slice"} continue
-  set box [$inst getBBox]
-  set low  [expr {double([$box yMin]) / $dbu}]
-  set high [expr {double([$box yMax]) / $dbu}]
-  set side [expr {[$inst getOrient] eq "R0" ? "north" : "south"}]
-  dict set row_bands $side [list $low $high]
-}
-dict for {side band} $row_bands {
-  lassign $band low high
-  foreach shift {6.4 12.8} {
-    set first [expr {4.0 + $shift + 19.2 * ceil(($low - $core_y - 4.0 - $shift) / 19.2)}]
-    set count [expr {int(floor(($high - $core_y - $first) / 19.2)) + 1}]
-    if {$count > 0} {
-      add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 19.2 \
-        -offset $first -number_of_straps $count
-    }
   }
 }
 

@@ -37,3 +37,6 @@ top-route-2,2026-12-21,txr_top,final,97.4,0.0,9.8,,0,3121.8,fd78c55,"extracted; 
 top-grid-4,2026-12-21,txr_top,final,,,,,,,fd78c55,"trial: as top-grid-3 with four M9 straps of each rail under each pad column, 4.67 um apart; sign-off drop 2.01% VDD, 2.86% VSS; not committed"
 slice-signoff-2,2026-12-21,txr_slice,sign-off,58.5,0.0,9.5,,0,5093.3,85978cf,"whole run on the frozen RTL: SIGNOFF PASS, 28 checks; drop 0.27%"
 top-signoff-2,2026-12-21,txr_top,sign-off,104.2,0.0,10.8,,0,3121.8,85978cf,"whole run on the frozen RTL: SIGNOFF OPEN, 28 checks, VSS drop 3.16% against 2.5%; flat timing +42.6/+9.0 ps"
+top-grid-5,2026-12-21,txr_top,final,,,,,0,3121.8,7a25049,"four M9 straps of each rail under each pad column, 4.67 um apart, by the bump rule; --only power,ir: drop 2.01% VDD, 2.86% VSS"
+top-grid-6,2026-12-21,txr_top,final,,,,,0,3121.8,7a25049,"as top-grid-5 with the extra M8 over the slice rows given to VSS; --only power,ir: drop 2.82% VDD, 1.95% VSS"
+top-grid-7,2026-12-21,txr_top,final,,,,,0,3121.8,7a25049,"as top-grid-5 with one M8 stripe command, rails alternating every 3.2 um over the die; --only power,ir: drop 1.61% VDD, 1.57% VSS"
