@@ -34,19 +34,20 @@ Four straps 4.67 um apart, centred on the pads, bring the outer ones to
 12 um for either rail.
 
 The worst VSS node then lay at g_slice[6] (281.07, 48.90) with 20.0 mV. The
-path from it to its feed point, split by ``scripts/ir_path.py``, is listed
-in the following table.
+path from it to its feed point, split by ``scripts/ir_path.py`` on a model of
+the mesh rebuilt from the run's currents (21.0 mV in the model), is listed in
+the following table.
 
-===== ======= ====== ============== ===========
-Class Drop mV Share  Resistance Ohm Length um
-===== ======= ====== ============== ===========
-M6       2.56  13.1%          1.356         1.0
-V6       0.92   4.7%          1.367           -
-M7       5.70  29.2%         95.493       129.5
-V7       0.09   0.5%          0.315           -
-M8      10.22  52.3%         14.659        73.1
-V8       0.04   0.2%          0.021           -
-===== ======= ====== ============== ===========
+===== ======= ====== ============== ========= ==========
+Class Drop mV Share  Resistance Ohm Length um Current mA
+===== ======= ====== ============== ========= ==========
+M6       3.38  16.1%          1.356       1.0       2.39
+V6       2.33  11.1%          1.367         -       1.62
+V7       0.14   0.7%          0.045         -       3.15
+M8      10.46  49.8%          2.385      11.9 1.56-6.32
+V8       0.16   0.8%          0.021         -      11.57
+M9       4.53  21.6%          0.482       2.4       9.55
+===== ======= ====== ============== ========= ==========
 
 M8 held half of the drop, and VSS was still 0.84 points worse than VDD
 although both rails now had the same M9 straps and the same lateral
