@@ -30,6 +30,7 @@
       "+test=epoch",
       "+test=release",
       "+test=eco_hold",
+      "+test=eco_meet",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -44,6 +44,7 @@
       "+test=overflow +seed=1",
       "+test=invalidate +seed=1",
       "+test=backpressure +seed=1",
+      "+test=eco_meet +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

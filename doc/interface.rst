@@ -212,3 +212,63 @@ While the CSR block is in reset, ``csr_phase`` and the AXI4-Lite ready and
 valid outputs are low, so no AXI4-Lite transfer can complete. The exact cycles
 are given in the Specification, section 5. The refetch receiver in the fetcher
 must be reset by the same ``core_rst_n``.
+
+7 ECO revision
+==============
+
+In the ECO revision a slice grants a queue twice in a row when its next two
+tokens share a ring word (Specification, section 13). Ports, registers,
+transfers and the rules of the sections above are unchanged, and so is the
+order of the refetches of each queue. Only the order of refetches of
+different queues of one slice changes.
+
+7.1 Back-to-back refetches
+--------------------------
+
+A queue's ring holds its tokens in slots 0 to 7 in log order, two slots to a
+word, and a queue starts at slot 0 after a reset. When the pick grants a queue
+that holds at least two tokens and whose next token lies in an even slot, the
+slice sends that token and the next one in consecutive cycles. Ready queues of
+one slice therefore leave in pairs (q, q, r, r, q, q) where the base revision
+alternates (q, r, q, r). The older token of a pair leaves first. While a
+slice's output is held back by credits, the second grant of a pair finds no
+room and pairs seldom form, so the slice's refetches then leave as in the base
+revision.
+
+The two refetches are back to back on the channel unless the merger sends a
+token of another slice of the row between them. The completion-to-refetch
+latency of a queue's first token is unchanged, 12 cycles without contention. A
+queue whose completion releases it while another queue of its slice is in the
+middle of a pair is picked one cycle later.
+
+7.2 Requests that meet a pair
+-----------------------------
+
+The outcome of each request that meets a pair is listed in the following
+table.
+
+=========================================== ====================================================
+Case                                        Outcome
+=========================================== ====================================================
+completion                                  As in section 3.2. A queue of the pair's slice that
+                                            it releases waits for the second grant of the pair,
+                                            which can add one cycle to its latency.
+invalidation of the paired queue            Each token is marked by the rule of section 3.3 for
+                                            its own refetch cycle. An invalidation accepted one
+                                            cycle before the first refetch marks the second
+                                            token only.
+full output FIFO of the slice               The pair is broken. The second token leaves later,
+                                            when the round robin comes back to the queue, and
+                                            still after the first.
+credit stall on the channel                 The merger buffers and then the slice output FIFOs
+                                            fill, and pairs break as above. No token is lost or
+                                            reordered within its queue.
+``core_rst_n`` during a pair                As any core reset (section 6). Both tokens are lost
+                                            with every other token, and pairs start again after
+                                            the reset.
+``csr_rst_n`` during a pair                 None. Both refetches leave as without the reset.
+log to the paired queue in the same cycle   The new token leaves after both tokens of the pair.
+                                            A log in the cycle of a queue's first grant does
+                                            not make a one-token queue a pair, because the count
+                                            before the log decides.
+=========================================== ====================================================

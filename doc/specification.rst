@@ -258,11 +258,13 @@ unchanged. ``hold`` is a register loaded with the hold condition and a hold
 enable. The hold condition is the pairable bit of the granted queue, selected
 by the arbiter in parallel with the grant: a queue is pairable when its next
 head slot (head, plus one when the grant register holds it) is even and its
-count is at least two, and the previous cycle was not itself held. The hold
+count is at least two, and the previous cycle was not itself held. The count
+is the one held in the cycle of the pick, before that cycle's log and grant.
+"Not itself held" means that ``hold`` is low in the cycle of the pick. The hold
 enable is a register that resets to zero and is never set in the base
-revision (its next value is its own value). "Not itself held" means that
-``hold`` is low in the cycle of the pick. The ECO revision sets it, so that the second token of a ring word is
-taken from the word already read (section 9).
+revision (its next value is its own value). The ECO revision sets it, so that
+the second token of a ring word is taken from the word already read (section
+13).
 
 4.7 Read pipeline
 -----------------
@@ -611,8 +613,11 @@ registers of one level only.
 ========
 
 Each slice has M1 rails and M5 and M6 straps, whose M6 straps are its supply
-pins, with straps over the macros reaching their M4 pins. The top has an M8 and
-M9 mesh and M7 straps down to the slice pins. Each macro counts as 2.5 mW.
+pins, with straps over the macros reaching their M4 pins. The top has M7
+straps down to the slice pins, a pair every 2.7 um, and an M8 and M9 mesh. M8
+alternates the rails every 3.2 um over the whole die (straps 2 um wide and
+1.2 um apart). Under each column of bumps lie four M9 straps of its rail,
+2 um wide and 4.67 um apart, centred on the pads. Each macro counts as 2.5 mW.
 
 The supply is 0.7 V, so the 3% static IR-drop limit is 21 mV per rail. It is
 split between the levels because their drops add: 0.5% (3.5 mV) in a slice
@@ -637,11 +642,119 @@ in series, to ``scan_out[k]``. No chain ends on a synchronizer's first stage.
 13 ECO revision
 ===============
 
+13.1 Change
+-----------
+
 The ECO revision holds a grant for a second cycle when the granted queue's
 next token lies in the same ring word, and takes that token from the word
 already in the read register. The base revision already contains the hold
-masking, the mask hold, the pairable selection and the held-read handling, so
-the ECO only sets the hold enable.
+masking, the mask hold, the pairable selection and the held-read handling
+(sections 4.6 and 4.7), so the ECO only sets the hold enable. The hold enable
+resets to zero and is loaded with 1 at the end of every cycle without reset.
+It is still zero in the first cycle after a reset, but no queue is ready in
+that cycle, so every grant after a reset can start a pair.
+
+Pins, registers, sizes and the latencies of section 4.1 are those of the base
+revision. A slice still grants at most one token per cycle, so the rates of
+section 8 are unchanged. Each pair saves one macro read. The reference model
+takes the revision as an option and is otherwise the same for both.
+
+13.2 Pairs
+----------
+
+A grant of queue g in cycle n with ``hold`` low starts a pair when g is
+pairable in cycle n (section 4.6), and ``hold`` is then high in cycle n+1. The
+first token lies in the even slot s and the second in slot s+1 of the same
+ring word.
+
+In the cycle with ``hold`` high the request vector is g alone, qualified by
+``room``. The ready bit of g is not needed there, because g held at least two
+tokens in cycle n and the grant of cycle n took only one. The outcome depends
+on ``room`` alone:
+
+* With ``room`` high, g is granted again (the held grant). Count, ready and
+  head change as for any grant (section 4.5), the mask is unchanged and the
+  grant register is marked held.
+* With ``room`` low, nothing is granted and the pair is broken. The mask
+  already lies above g, so the token of slot s+1 waits for the next turn of g
+  in the round robin and is then read from the ring by an ordinary grant.
+
+The first grant counts against the room of cycle n+1 (section 4.9). A slice
+whose output is stalled by credits picks only when the room flag reopens, and
+the held cycle then finds it low, so pairs form only while the slice's output
+keeps up.
+
+``hold`` is low in cycle n+2 in both cases, so a grant is held at most once.
+The pick of cycle n+2 is free, and g can start a new pair with slots s+2 and
+s+3 when the round robin reaches it. A queue that is alone in its slice, with
+room for its tokens, is therefore granted in every cycle, and every other
+grant is held.
+
+The read pipeline of a pair is listed in the following table.
+
+===== ================================ ==============================================
+Cycle First token, slot s              Held token, slot s+1
+===== ================================ ==============================================
+n     pick
+n+1   head select, the macro reads the held pick
+      word at the end of the cycle
+n+2   read register loaded             head select, no macro read
+n+3   epoch filter, half 0             read register keeps its word
+n+4   output FIFO or output register   epoch filter, half 1
+n+5                                    output FIFO or output register
+===== ================================ ==============================================
+
+Both tokens leave the slice in log order, and the second follows the first by
+one cycle when the output register has credits. Each token is forced by the
+guard at its own head select and compared with the epoch and the invalidation
+register at its own filter stage. The held token's retranslate bit is
+therefore the one that an ordinary grant in cycle n+1 would give it, and the
+invalidation rule of section 4.8 holds unchanged. The word read at the end of
+cycle n+1 holds the held token, because slot s+1 is free for a log only after
+the held grant. The earliest write to it is at the end of cycle n+2, when the
+ring held eight tokens in cycle n and a log wrote slot s in cycle n+1, and a
+write does not change a word that the macro has already read out. Without the
+hold the same token would be read at the end of n+2, and a write at that edge
+is not seen by the read (section 4.7), so both revisions give the same token.
+
+A held grant counts in the room flag like any other grant (section 4.9), so
+the output FIFO and read pipeline still never hold more than ``OUT_DEPTH``
+tokens.
+
+13.3 Events during a pair
+-------------------------
+
+The outcome of each event that meets a pair of queue g is listed in the
+following table. The first grant is in cycle n and the held cycle is n+1. A
+log is placed in the cycle of its log stage, and a fill or invalidation in the
+cycle in which the slice's input register holds it.
+
+======================================= =======================================================
+Event                                   Outcome
+======================================= =======================================================
+log to g in cycle n                     The count before the log decides, so a queue with one
+                                        token is not paired even when the log writes slot s+1.
+                                        The new token is picked later by an ordinary grant.
+log to g in cycle n+1                   The token is logged behind the pair. The count before
+                                        the log is at least one, so waiting and the wait tag
+                                        are unchanged.
+log to g with eight tokens in cycle n   The log stalls in cycle n and writes slot s in cycle
+                                        n+1, in the word that is read at the end of n+1. The
+                                        read returns the old word.
+fill in cycle n that releases another   h is ready in n+1 but not requested, so it is picked in
+queue h of the slice                    n+2 at the earliest, one cycle later than without the
+                                        pair. A fill never acts on g, which does not wait.
+invalidation of g in any cycle          Each token of the pair is marked as section 4.8 gives
+                                        for its own pick, head select and filter cycles.
+``room`` low in cycle n+1               The pair is broken (section 13.2).
+slice credit counter at zero            No direct effect. The tokens collect in the output
+                                        FIFO, and a pair whose held cycle finds ``room`` low is
+                                        broken.
+core reset in any cycle from n to n+4   ``hold``, the hold enable, the grant and read pipeline
+                                        registers and the queue state take their reset values.
+                                        The pair is lost with every other token of the slice.
+CSR block reset                         None, because it does not reach the slices.
+======================================= =======================================================
 
 14 Revision status
 ==================

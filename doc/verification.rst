@@ -225,3 +225,133 @@ top, seed 2, no. 100         condition of ``release_queue_q``            every e
                                                                          write data, and the spine registers and the slice
                                                                          take the queue only together with the release.
 ============================ =========================================== ===================================================
+
+7 ECO revision
+==============
+
+7.1 Testbenches
+---------------
+
+The ECO revision is verified with the same two testbenches, patched for the
+revision and applied with the RTL patch to a copy of the sources by ``make
+eco-sources``. In the patched testbenches the reference model runs with its
+ECO option, and every output pin is compared with it in every cycle as in the
+base. The model needed no change, because no run found a difference between
+it and the patched RTL. ``make bench-slice-eco`` and ``make bench-top-eco`` run
+every run of ``designs/txr_slice-eco.json`` and ``designs/txr_top-eco.json``
+on the patched copy.
+
+The patches change the testbenches' own checks as listed in the following
+table.
+
+=========== ==================== =============================================================
+Level       Run                  Change
+=========== ==================== =============================================================
+txr_slice   test=pick            with every queue ready at once, the order of the tokens must
+                                 equal the round robin with pairs, computed from the heads
+                                 that the tokens logged since the reset give
+txr_slice   test=eco_hold        the same check for one to three queues of four to eight
+                                 tokens, with heads shifted by zero to three slots
+txr_slice   test=eco_meet (new)  a fill 1 to 4 cycles after a pair's (latency 8 or 9 cycles),
+                                 an invalidation in each cycle from the fill to the held
+                                 token's filter with guard 0 and 4, 0 to 4 tokens in the output
+                                 FIFO with credits withheld, a log to the paired queue in its
+                                 first or held pick with 1, 2 or 8 tokens (order of two queues),
+                                 a reset from the cycle before the first pick to the held
+                                 token's read, then pairs of two queues
+txr_slice   test=workload        ``FIGURE hold_per_1000``
+txr_top     test=random          two queues of slice 5 must leave in pairs, where the base run
+                                 required them to alternate
+txr_top     test=eco_meet (new)  pairs in slices 0 and 7, a completion 1 to 4 cycles after a
+                                 pair's (latency 12 or 13 cycles), one invalidation 0 to 13
+                                 cycles after the completion of a two-token queue (first token
+                                 marked up to 10, second up to 11), channel credits withheld
+                                 with 0 to 4 tokens in the slice FIFO, ``csr_rst_n`` 1 to 4
+                                 cycles after a completion of two pairs, a miss logged in the
+                                 first or held pick with 1, 2 or 8 tokens, ``core_rst_n`` 1 to
+                                 4 cycles after a completion, then pairs after the reset
+txr_top     test=workload        ``FIGURE hold_per_1000``
+=========== ==================== =============================================================
+
+Each run prints two ``scenario:`` lines that count the held cycles and the
+events that met a pair, taken from the model's state before each edge. The
+hold figure counts held grants per 1,000 grants over the workload's
+measurement window, from the model's grant register.
+
+The new checks were seen to fail on a design without the hold. For this the
+patched testbenches were built against the base RTL with the model's ECO
+option off, and run with the error limit raised, so that no pin differed from
+the model. The slice's runs test=pick and test=eco_hold failed on the order of
+the tokens. The slice's test=eco_meet failed on the fill latency, the logs and
+the pairs after the reset (11 errors). The top's test=eco_meet failed on the
+pairs, the completion latency, the CSR reset and the logs (16 errors), and its
+test=random on the pairs. The invalidation checks and the logs to one-token
+queues passed there, as they should, because the base revision behaves alike
+in those cases. The bench self-tests (``make bench-top-selftest`` and ``make
+bench-slice-selftest`` on the patched copy) catch every planted fault.
+
+7.2 Runs and figures
+--------------------
+
+Every run of both levels passes on the ECO revision (``make bench-slice-eco``
+and ``make bench-top-eco``, logs in ``build/eco/bench_slice/runs`` and
+``build/eco/bench_top/runs``). Every run of the base revision still passes
+with the unpatched testbenches (``make bench-slice bench-top``). The new runs
+and the figures are listed in the following table, with the cycles from the
+logs of the ECO runs.
+
+==================== ====== ==================================================================
+Run                  Cycles Result
+==================== ====== ==================================================================
+slice, test=eco_meet  1,641 47 held cycles, 11 with another queue ready, 1 with room low, 3
+                            without credits, 3 with a log to the held queue, 6 pairs met by
+                            an invalidation and 3 by a reset
+top, test=eco_meet    2,246 71 held cycles, 28 with another queue ready, 1 with room low, 3
+                            without slice credits, 3 with a log, 2 with a completion, 3 pairs
+                            met by an invalidation, 3 by a core reset and 11 by a CSR reset
+slice, test=workload 10,581 ``hold_per_1000`` 270, ``log_rate_milli`` and
+                            ``replay_rate_milli`` 1,000
+top, test=workload    6,525 ``hold_per_1000`` 0, ``refetch_rate_milli`` 2,000
+top, test=latency       911 ``cpl_latency_cycles`` 12
+==================== ====== ==================================================================
+
+The hold fires at the top only while the slices keep up with their output.
+In the workload window both rows are busy and each slice gets a quarter of its
+channel, so its pick waits for the room flag to reopen, and the held cycle
+then finds it low. Of the 2,078 held cycles of that run, 2,036 had the room
+flag low, and none of the 42 held grants fell inside the window. The slice's
+workload, whose output is not held back, holds 270 grants per 1,000. The ECO
+therefore saves macro reads only where a slice is not limited by its credits.
+
+7.3 Coverage and mutants
+------------------------
+
+The sign-off function checks of both levels (``signoff run ... --only
+lock,design,bench,coverage,mutants``) pass on the ECO revision. The results
+are listed in the following table.
+
+=========== ============== =============== ========= ========= ====================================
+Level       Lines          Branches        All       Control   Run
+=========== ============== =============== ========= ========= ====================================
+txr_slice   100 % (255)    100 % (93)      30 of 30  19 of 20  ``build/signoff/eco_function_slice``
+txr_top     100 % (542)    100 % (178)     30 of 30  19 of 20  ``build/signoff/eco_function_top``
+=========== ============== =============== ========= ========= ====================================
+
+The top's survivor is no. 93, the stuck side reset of slice 0's release
+register, which section 6.2 shows to be unobservable. The slice's survivor is
+no. 96, with the next value of ``grant_held_q`` stuck at 0. The held grant
+then reads the ring word again at its head select and loads it into the read
+register, instead of keeping the word. The held token's half of the word is
+the same in both reads, because its slot is written only after the held grant
+has taken the token, and a write at the end of the read cycle is not seen by
+that read (Specification, section 13.2). The mutant therefore costs one macro
+read per pair and changes no output, so no test can catch it.
+
+7.4 Not run
+-----------
+
+Only the function checks of the sign-off command were run on the ECO
+revision. Its gate-level runs, the layout checks and the own checks were not
+run for this section. The mutant draws used the default seed only. The
+protocol models of the Blencathra-TXR Protocol Check do not model the hold, so
+no model check covers the ECO. No run of either level failed.
