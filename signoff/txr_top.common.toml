@@ -14,80 +14,80 @@ workload = "test=workload"
 # Written by scripts/bump_sources.py from build/flow/txr_top/results/asap7/txr_top/base/6_final.def,
 # four points on the M9 straps under each 16 um pad of the bump grid.
 sources.VDD = [
-  ["M9", 19.000, 21.000], ["M9", 19.000, 29.000], ["M9", 27.000, 21.000], ["M9", 27.000, 29.000],
-  ["M9", 69.000, 21.000], ["M9", 69.000, 29.000], ["M9", 77.000, 21.000], ["M9", 77.000, 29.000],
-  ["M9", 119.000, 21.000], ["M9", 119.000, 29.000], ["M9", 127.000, 21.000], ["M9", 127.000, 29.000],
-  ["M9", 169.000, 21.000], ["M9", 169.000, 29.000], ["M9", 177.000, 21.000], ["M9", 177.000, 29.000],
-  ["M9", 219.000, 21.000], ["M9", 219.000, 29.000], ["M9", 227.000, 21.000], ["M9", 227.000, 29.000],
-  ["M9", 269.000, 21.000], ["M9", 269.000, 29.000], ["M9", 277.000, 21.000], ["M9", 277.000, 29.000],
-  ["M9", 319.000, 21.000], ["M9", 319.000, 29.000], ["M9", 327.000, 21.000], ["M9", 327.000, 29.000],
-  ["M9", 369.000, 21.000], ["M9", 369.000, 29.000], ["M9", 377.000, 21.000], ["M9", 377.000, 29.000],
-  ["M9", 419.000, 21.000], ["M9", 419.000, 29.000], ["M9", 427.000, 21.000], ["M9", 427.000, 29.000],
-  ["M9", 19.000, 71.000], ["M9", 19.000, 79.000], ["M9", 27.000, 71.000], ["M9", 27.000, 79.000],
-  ["M9", 69.000, 71.000], ["M9", 69.000, 79.000], ["M9", 77.000, 71.000], ["M9", 77.000, 79.000],
-  ["M9", 119.000, 71.000], ["M9", 119.000, 79.000], ["M9", 127.000, 71.000], ["M9", 127.000, 79.000],
-  ["M9", 169.000, 71.000], ["M9", 169.000, 79.000], ["M9", 177.000, 71.000], ["M9", 177.000, 79.000],
-  ["M9", 219.000, 71.000], ["M9", 219.000, 79.000], ["M9", 227.000, 71.000], ["M9", 227.000, 79.000],
-  ["M9", 269.000, 71.000], ["M9", 269.000, 79.000], ["M9", 277.000, 71.000], ["M9", 277.000, 79.000],
-  ["M9", 319.000, 71.000], ["M9", 319.000, 79.000], ["M9", 327.000, 71.000], ["M9", 327.000, 79.000],
-  ["M9", 369.000, 71.000], ["M9", 369.000, 79.000], ["M9", 377.000, 71.000], ["M9", 377.000, 79.000],
-  ["M9", 419.000, 71.000], ["M9", 419.000, 79.000], ["M9", 427.000, 71.000], ["M9", 427.000, 79.000],
-  ["M9", 19.000, 121.000], ["M9", 19.000, 129.000], ["M9", 27.000, 121.000], ["M9", 27.000, 129.000],
-  ["M9", 69.000, 121.000], ["M9", 69.000, 129.000], ["M9", 77.000, 121.000], ["M9", 77.000, 129.000],
-  ["M9", 119.000, 121.000], ["M9", 119.000, 129.000], ["M9", 127.000, 121.000], ["M9", 127.000, 129.000],
-  ["M9", 169.000, 121.000], ["M9", 169.000, 129.000], ["M9", 177.000, 121.000], ["M9", 177.000, 129.000],
-  ["M9", 219.000, 121.000], ["M9", 219.000, 129.000], ["M9", 227.000, 121.000], ["M9", 227.000, 129.000],
-  ["M9", 269.000, 121.000], ["M9", 269.000, 129.000], ["M9", 277.000, 121.000], ["M9", 277.000, 129.000],
-  ["M9", 319.000, 121.000], ["M9", 319.000, 129.000], ["M9", 327.000, 121.000], ["M9", 327.000, 129.000],
-  ["M9", 369.000, 121.000], ["M9", 369.000, 129.000], ["M9", 377.000, 121.000], ["M9", 377.000, 129.000],
-  ["M9", 419.000, 121.000], ["M9", 419.000, 129.000], ["M9", 427.000, 121.000], ["M9", 427.000, 129.000],
-  ["M9", 19.000, 171.000], ["M9", 19.000, 179.000], ["M9", 27.000, 171.000], ["M9", 27.000, 179.000],
-  ["M9", 69.000, 171.000], ["M9", 69.000, 179.000], ["M9", 77.000, 171.000], ["M9", 77.000, 179.000],
-  ["M9", 119.000, 171.000], ["M9", 119.000, 179.000], ["M9", 127.000, 171.000], ["M9", 127.000, 179.000],
-  ["M9", 169.000, 171.000], ["M9", 169.000, 179.000], ["M9", 177.000, 171.000], ["M9", 177.000, 179.000],
-  ["M9", 219.000, 171.000], ["M9", 219.000, 179.000], ["M9", 227.000, 171.000], ["M9", 227.000, 179.000],
-  ["M9", 269.000, 171.000], ["M9", 269.000, 179.000], ["M9", 277.000, 171.000], ["M9", 277.000, 179.000],
-  ["M9", 319.000, 171.000], ["M9", 319.000, 179.000], ["M9", 327.000, 171.000], ["M9", 327.000, 179.000],
-  ["M9", 369.000, 171.000], ["M9", 369.000, 179.000], ["M9", 377.000, 171.000], ["M9", 377.000, 179.000],
-  ["M9", 419.000, 171.000], ["M9", 419.000, 179.000], ["M9", 427.000, 171.000], ["M9", 427.000, 179.000],
+  ["M9", 18.000, 21.000], ["M9", 18.000, 29.000], ["M9", 32.000, 21.000], ["M9", 32.000, 29.000],
+  ["M9", 68.000, 21.000], ["M9", 68.000, 29.000], ["M9", 82.000, 21.000], ["M9", 82.000, 29.000],
+  ["M9", 118.000, 21.000], ["M9", 118.000, 29.000], ["M9", 132.000, 21.000], ["M9", 132.000, 29.000],
+  ["M9", 168.000, 21.000], ["M9", 168.000, 29.000], ["M9", 182.000, 21.000], ["M9", 182.000, 29.000],
+  ["M9", 218.000, 21.000], ["M9", 218.000, 29.000], ["M9", 232.000, 21.000], ["M9", 232.000, 29.000],
+  ["M9", 268.000, 21.000], ["M9", 268.000, 29.000], ["M9", 282.000, 21.000], ["M9", 282.000, 29.000],
+  ["M9", 318.000, 21.000], ["M9", 318.000, 29.000], ["M9", 332.000, 21.000], ["M9", 332.000, 29.000],
+  ["M9", 368.000, 21.000], ["M9", 368.000, 29.000], ["M9", 382.000, 21.000], ["M9", 382.000, 29.000],
+  ["M9", 418.000, 21.000], ["M9", 418.000, 29.000], ["M9", 432.000, 21.000], ["M9", 432.000, 29.000],
+  ["M9", 18.000, 71.000], ["M9", 18.000, 79.000], ["M9", 32.000, 71.000], ["M9", 32.000, 79.000],
+  ["M9", 68.000, 71.000], ["M9", 68.000, 79.000], ["M9", 82.000, 71.000], ["M9", 82.000, 79.000],
+  ["M9", 118.000, 71.000], ["M9", 118.000, 79.000], ["M9", 132.000, 71.000], ["M9", 132.000, 79.000],
+  ["M9", 168.000, 71.000], ["M9", 168.000, 79.000], ["M9", 182.000, 71.000], ["M9", 182.000, 79.000],
+  ["M9", 218.000, 71.000], ["M9", 218.000, 79.000], ["M9", 232.000, 71.000], ["M9", 232.000, 79.000],
+  ["M9", 268.000, 71.000], ["M9", 268.000, 79.000], ["M9", 282.000, 71.000], ["M9", 282.000, 79.000],
+  ["M9", 318.000, 71.000], ["M9", 318.000, 79.000], ["M9", 332.000, 71.000], ["M9", 332.000, 79.000],
+  ["M9", 368.000, 71.000], ["M9", 368.000, 79.000], ["M9", 382.000, 71.000], ["M9", 382.000, 79.000],
+  ["M9", 418.000, 71.000], ["M9", 418.000, 79.000], ["M9", 432.000, 71.000], ["M9", 432.000, 79.000],
+  ["M9", 18.000, 121.000], ["M9", 18.000, 129.000], ["M9", 32.000, 121.000], ["M9", 32.000, 129.000],
+  ["M9", 68.000, 121.000], ["M9", 68.000, 129.000], ["M9", 82.000, 121.000], ["M9", 82.000, 129.000],
+  ["M9", 118.000, 121.000], ["M9", 118.000, 129.000], ["M9", 132.000, 121.000], ["M9", 132.000, 129.000],
+  ["M9", 168.000, 121.000], ["M9", 168.000, 129.000], ["M9", 182.000, 121.000], ["M9", 182.000, 129.000],
+  ["M9", 218.000, 121.000], ["M9", 218.000, 129.000], ["M9", 232.000, 121.000], ["M9", 232.000, 129.000],
+  ["M9", 268.000, 121.000], ["M9", 268.000, 129.000], ["M9", 282.000, 121.000], ["M9", 282.000, 129.000],
+  ["M9", 318.000, 121.000], ["M9", 318.000, 129.000], ["M9", 332.000, 121.000], ["M9", 332.000, 129.000],
+  ["M9", 368.000, 121.000], ["M9", 368.000, 129.000], ["M9", 382.000, 121.000], ["M9", 382.000, 129.000],
+  ["M9", 418.000, 121.000], ["M9", 418.000, 129.000], ["M9", 432.000, 121.000], ["M9", 432.000, 129.000],
+  ["M9", 18.000, 171.000], ["M9", 18.000, 179.000], ["M9", 32.000, 171.000], ["M9", 32.000, 179.000],
+  ["M9", 68.000, 171.000], ["M9", 68.000, 179.000], ["M9", 82.000, 171.000], ["M9", 82.000, 179.000],
+  ["M9", 118.000, 171.000], ["M9", 118.000, 179.000], ["M9", 132.000, 171.000], ["M9", 132.000, 179.000],
+  ["M9", 168.000, 171.000], ["M9", 168.000, 179.000], ["M9", 182.000, 171.000], ["M9", 182.000, 179.000],
+  ["M9", 218.000, 171.000], ["M9", 218.000, 179.000], ["M9", 232.000, 171.000], ["M9", 232.000, 179.000],
+  ["M9", 268.000, 171.000], ["M9", 268.000, 179.000], ["M9", 282.000, 171.000], ["M9", 282.000, 179.000],
+  ["M9", 318.000, 171.000], ["M9", 318.000, 179.000], ["M9", 332.000, 171.000], ["M9", 332.000, 179.000],
+  ["M9", 368.000, 171.000], ["M9", 368.000, 179.000], ["M9", 382.000, 171.000], ["M9", 382.000, 179.000],
+  ["M9", 418.000, 171.000], ["M9", 418.000, 179.000], ["M9", 432.000, 171.000], ["M9", 432.000, 179.000],
 ]
 sources.VSS = [
-  ["M9", 44.000, 21.000], ["M9", 44.000, 29.000], ["M9", 52.000, 21.000], ["M9", 52.000, 29.000],
-  ["M9", 94.000, 21.000], ["M9", 94.000, 29.000], ["M9", 102.000, 21.000], ["M9", 102.000, 29.000],
-  ["M9", 144.000, 21.000], ["M9", 144.000, 29.000], ["M9", 152.000, 21.000], ["M9", 152.000, 29.000],
-  ["M9", 194.000, 21.000], ["M9", 194.000, 29.000], ["M9", 202.000, 21.000], ["M9", 202.000, 29.000],
-  ["M9", 244.000, 21.000], ["M9", 244.000, 29.000], ["M9", 252.000, 21.000], ["M9", 252.000, 29.000],
-  ["M9", 294.000, 21.000], ["M9", 294.000, 29.000], ["M9", 302.000, 21.000], ["M9", 302.000, 29.000],
-  ["M9", 344.000, 21.000], ["M9", 344.000, 29.000], ["M9", 352.000, 21.000], ["M9", 352.000, 29.000],
-  ["M9", 394.000, 21.000], ["M9", 394.000, 29.000], ["M9", 402.000, 21.000], ["M9", 402.000, 29.000],
-  ["M9", 444.000, 19.000], ["M9", 444.000, 23.000], ["M9", 444.000, 27.000], ["M9", 444.000, 31.000],
-  ["M9", 44.000, 71.000], ["M9", 44.000, 79.000], ["M9", 52.000, 71.000], ["M9", 52.000, 79.000],
-  ["M9", 94.000, 71.000], ["M9", 94.000, 79.000], ["M9", 102.000, 71.000], ["M9", 102.000, 79.000],
-  ["M9", 144.000, 71.000], ["M9", 144.000, 79.000], ["M9", 152.000, 71.000], ["M9", 152.000, 79.000],
-  ["M9", 194.000, 71.000], ["M9", 194.000, 79.000], ["M9", 202.000, 71.000], ["M9", 202.000, 79.000],
-  ["M9", 244.000, 71.000], ["M9", 244.000, 79.000], ["M9", 252.000, 71.000], ["M9", 252.000, 79.000],
-  ["M9", 294.000, 71.000], ["M9", 294.000, 79.000], ["M9", 302.000, 71.000], ["M9", 302.000, 79.000],
-  ["M9", 344.000, 71.000], ["M9", 344.000, 79.000], ["M9", 352.000, 71.000], ["M9", 352.000, 79.000],
-  ["M9", 394.000, 71.000], ["M9", 394.000, 79.000], ["M9", 402.000, 71.000], ["M9", 402.000, 79.000],
-  ["M9", 444.000, 69.000], ["M9", 444.000, 73.000], ["M9", 444.000, 77.000], ["M9", 444.000, 81.000],
-  ["M9", 44.000, 121.000], ["M9", 44.000, 129.000], ["M9", 52.000, 121.000], ["M9", 52.000, 129.000],
-  ["M9", 94.000, 121.000], ["M9", 94.000, 129.000], ["M9", 102.000, 121.000], ["M9", 102.000, 129.000],
-  ["M9", 144.000, 121.000], ["M9", 144.000, 129.000], ["M9", 152.000, 121.000], ["M9", 152.000, 129.000],
-  ["M9", 194.000, 121.000], ["M9", 194.000, 129.000], ["M9", 202.000, 121.000], ["M9", 202.000, 129.000],
-  ["M9", 244.000, 121.000], ["M9", 244.000, 129.000], ["M9", 252.000, 121.000], ["M9", 252.000, 129.000],
-  ["M9", 294.000, 121.000], ["M9", 294.000, 129.000], ["M9", 302.000, 121.000], ["M9", 302.000, 129.000],
-  ["M9", 344.000, 121.000], ["M9", 344.000, 129.000], ["M9", 352.000, 121.000], ["M9", 352.000, 129.000],
-  ["M9", 394.000, 121.000], ["M9", 394.000, 129.000], ["M9", 402.000, 121.000], ["M9", 402.000, 129.000],
-  ["M9", 444.000, 119.000], ["M9", 444.000, 123.000], ["M9", 444.000, 127.000], ["M9", 444.000, 131.000],
-  ["M9", 44.000, 171.000], ["M9", 44.000, 179.000], ["M9", 52.000, 171.000], ["M9", 52.000, 179.000],
-  ["M9", 94.000, 171.000], ["M9", 94.000, 179.000], ["M9", 102.000, 171.000], ["M9", 102.000, 179.000],
-  ["M9", 144.000, 171.000], ["M9", 144.000, 179.000], ["M9", 152.000, 171.000], ["M9", 152.000, 179.000],
-  ["M9", 194.000, 171.000], ["M9", 194.000, 179.000], ["M9", 202.000, 171.000], ["M9", 202.000, 179.000],
-  ["M9", 244.000, 171.000], ["M9", 244.000, 179.000], ["M9", 252.000, 171.000], ["M9", 252.000, 179.000],
-  ["M9", 294.000, 171.000], ["M9", 294.000, 179.000], ["M9", 302.000, 171.000], ["M9", 302.000, 179.000],
-  ["M9", 344.000, 171.000], ["M9", 344.000, 179.000], ["M9", 352.000, 171.000], ["M9", 352.000, 179.000],
-  ["M9", 394.000, 171.000], ["M9", 394.000, 179.000], ["M9", 402.000, 171.000], ["M9", 402.000, 179.000],
-  ["M9", 444.000, 169.000], ["M9", 444.000, 173.000], ["M9", 444.000, 177.000], ["M9", 444.000, 181.000],
+  ["M9", 43.000, 21.000], ["M9", 43.000, 29.000], ["M9", 57.000, 21.000], ["M9", 57.000, 29.000],
+  ["M9", 93.000, 21.000], ["M9", 93.000, 29.000], ["M9", 107.000, 21.000], ["M9", 107.000, 29.000],
+  ["M9", 143.000, 21.000], ["M9", 143.000, 29.000], ["M9", 157.000, 21.000], ["M9", 157.000, 29.000],
+  ["M9", 193.000, 21.000], ["M9", 193.000, 29.000], ["M9", 207.000, 21.000], ["M9", 207.000, 29.000],
+  ["M9", 243.000, 21.000], ["M9", 243.000, 29.000], ["M9", 257.000, 21.000], ["M9", 257.000, 29.000],
+  ["M9", 293.000, 21.000], ["M9", 293.000, 29.000], ["M9", 307.000, 21.000], ["M9", 307.000, 29.000],
+  ["M9", 343.000, 21.000], ["M9", 343.000, 29.000], ["M9", 357.000, 21.000], ["M9", 357.000, 29.000],
+  ["M9", 393.000, 21.000], ["M9", 393.000, 29.000], ["M9", 407.000, 21.000], ["M9", 407.000, 29.000],
+  ["M9", 443.000, 21.000], ["M9", 443.000, 29.000], ["M9", 447.667, 21.000], ["M9", 447.667, 29.000],
+  ["M9", 43.000, 71.000], ["M9", 43.000, 79.000], ["M9", 57.000, 71.000], ["M9", 57.000, 79.000],
+  ["M9", 93.000, 71.000], ["M9", 93.000, 79.000], ["M9", 107.000, 71.000], ["M9", 107.000, 79.000],
+  ["M9", 143.000, 71.000], ["M9", 143.000, 79.000], ["M9", 157.000, 71.000], ["M9", 157.000, 79.000],
+  ["M9", 193.000, 71.000], ["M9", 193.000, 79.000], ["M9", 207.000, 71.000], ["M9", 207.000, 79.000],
+  ["M9", 243.000, 71.000], ["M9", 243.000, 79.000], ["M9", 257.000, 71.000], ["M9", 257.000, 79.000],
+  ["M9", 293.000, 71.000], ["M9", 293.000, 79.000], ["M9", 307.000, 71.000], ["M9", 307.000, 79.000],
+  ["M9", 343.000, 71.000], ["M9", 343.000, 79.000], ["M9", 357.000, 71.000], ["M9", 357.000, 79.000],
+  ["M9", 393.000, 71.000], ["M9", 393.000, 79.000], ["M9", 407.000, 71.000], ["M9", 407.000, 79.000],
+  ["M9", 443.000, 71.000], ["M9", 443.000, 79.000], ["M9", 447.667, 71.000], ["M9", 447.667, 79.000],
+  ["M9", 43.000, 121.000], ["M9", 43.000, 129.000], ["M9", 57.000, 121.000], ["M9", 57.000, 129.000],
+  ["M9", 93.000, 121.000], ["M9", 93.000, 129.000], ["M9", 107.000, 121.000], ["M9", 107.000, 129.000],
+  ["M9", 143.000, 121.000], ["M9", 143.000, 129.000], ["M9", 157.000, 121.000], ["M9", 157.000, 129.000],
+  ["M9", 193.000, 121.000], ["M9", 193.000, 129.000], ["M9", 207.000, 121.000], ["M9", 207.000, 129.000],
+  ["M9", 243.000, 121.000], ["M9", 243.000, 129.000], ["M9", 257.000, 121.000], ["M9", 257.000, 129.000],
+  ["M9", 293.000, 121.000], ["M9", 293.000, 129.000], ["M9", 307.000, 121.000], ["M9", 307.000, 129.000],
+  ["M9", 343.000, 121.000], ["M9", 343.000, 129.000], ["M9", 357.000, 121.000], ["M9", 357.000, 129.000],
+  ["M9", 393.000, 121.000], ["M9", 393.000, 129.000], ["M9", 407.000, 121.000], ["M9", 407.000, 129.000],
+  ["M9", 443.000, 121.000], ["M9", 443.000, 129.000], ["M9", 447.667, 121.000], ["M9", 447.667, 129.000],
+  ["M9", 43.000, 171.000], ["M9", 43.000, 179.000], ["M9", 57.000, 171.000], ["M9", 57.000, 179.000],
+  ["M9", 93.000, 171.000], ["M9", 93.000, 179.000], ["M9", 107.000, 171.000], ["M9", 107.000, 179.000],
+  ["M9", 143.000, 171.000], ["M9", 143.000, 179.000], ["M9", 157.000, 171.000], ["M9", 157.000, 179.000],
+  ["M9", 193.000, 171.000], ["M9", 193.000, 179.000], ["M9", 207.000, 171.000], ["M9", 207.000, 179.000],
+  ["M9", 243.000, 171.000], ["M9", 243.000, 179.000], ["M9", 257.000, 171.000], ["M9", 257.000, 179.000],
+  ["M9", 293.000, 171.000], ["M9", 293.000, 179.000], ["M9", 307.000, 171.000], ["M9", 307.000, 179.000],
+  ["M9", 343.000, 171.000], ["M9", 343.000, 179.000], ["M9", 357.000, 171.000], ["M9", 357.000, 179.000],
+  ["M9", 393.000, 171.000], ["M9", 393.000, 179.000], ["M9", 407.000, 171.000], ["M9", 407.000, 179.000],
+  ["M9", 443.000, 171.000], ["M9", 443.000, 179.000], ["M9", 447.667, 171.000], ["M9", 447.667, 179.000],
 ]
 # --- bump feed points: end ---
 # ============================================================================
