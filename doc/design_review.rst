@@ -21,59 +21,61 @@ covers each. Top testbench runs are named ``top:NAME`` and slice testbench runs
 ``slice:NAME``. The protocol models are described in Blencathra-TXR Protocol
 Check.
 
-===== ================================================ ======== ================================================ ===============================================
-Item  Failing case                                     Severity Fix                                              Covered by
-===== ================================================ ======== ================================================ ===============================================
-R-1   Two slices of one row pick every cycle with a    high     A slice picks only while its output FIFO has     top:backpressure, slice:backpressure,
-      ready queue of eight tokens. The channel drains          room for its read pipeline (registered room      pipeline model (no FIFO overflow)
-      one per cycle, the merger backlog grows, and a           flag), and sends to its own merger buffer under
-      stop from the merger arrives two spine cycles            a per-slice credit sized to the seven-cycle
-      late.                                                    round trip (Specification 4.9).
-R-2   The refetch register loaded at the edge that     high     The rule is "leaves after cycle a+K" with K = 1, top:invalidate, slice:epoch, pipeline model
-      captures an invalidation can never be marked,            and a history of the last four ``inv_q`` values  (invalidation rule)
-      and a token crossing the invalidation in the             covers the return spine (Specification 4.8).
+===== ================================================= ======== ================================================ ===============================================
+Item  Failing case                                      Severity Fix                                              Covered by
+===== ================================================= ======== ================================================ ===============================================
+R-1   Two slices of one row pick every cycle with a     high     A slice picks only while its output FIFO has     top:backpressure, slice:backpressure,
+      ready queue of eight tokens. The channel drains            room for its read pipeline (registered room      pipeline model (no FIFO overflow)
+      one per cycle, the merger backlog grows, and a             flag), and sends to its own merger buffer under
+      stop from the merger arrives two spine cycles              a per-slice credit sized to the seven-cycle
+      late.                                                      round trip (Specification 4.9).
+R-2   The refetch register loaded at the edge that      high     The rule is "leaves after cycle a+K" with K = 1, top:invalidate, slice:epoch, pipeline model
+      captures an invalidation can never be marked,              and a history of the last four ``inv_q`` values  (invalidation rule)
+      and a token crossing the invalidation in the               covers the return spine (Specification 4.8).
       spine escapes every compare.
-R-3   Queue A is full and a ninth miss stalls the      high     Sender rules 1 to 3, overflow stall with a       top:overflow, slice:pick, message model
-      miss path. A miss for empty queue B waits at the         sticky flag, completion matching on accepted     (deadlock, release)
-      port, its completion matches nothing, and B              entries not yet logged, and a CSR release
-      waits for ever.                                          (Interface 3.1, 4).
-R-4   (a) A queue's last token has aged eight          high     The guard counts invalidations since the queue   top:invalidate, slice:epoch, both models
-      invalidations and its pick clears the guard              was empty and saturates at 5, the head select
-      before the filter. (b) A held miss sees eight            copies it into a forced flag, the guard clears
-      invalidations while the guard stays zero.                one cycle after the count reaches zero, and a
-                                                               marked entry saturates it (Specification 4.5).
-R-5   A core reset reloads eight credits while the     medium   The fetcher's refetch receiver shares            top:core_reset
-      fetcher still owes eight, so sixteen are                 ``core_rst_n``, credits during reset are
-      outstanding against eight entries.                       ignored, and an assertion bounds the counter.
-R-6   With the divider held in a CSR reset, CSR        high     ``core_rst_n`` is the master reset, the divider  top:core_reset, top:csr_reset, four-state
-      registers were never clocked in reset and could          runs two cycles into it, the CSR block stays in  reset check
-      complete a handshake after restart.                      reset two ``csr_clk`` edges after restart, and
-                                                               AXI4-Lite ready and valid are low meanwhile
-                                                               (Specification 5).
-R-7   A grant-hold input tied off in the base is       high     The base drives the hold from a kept register    base netlist holds the hold logic (synthesis
-      removed by synthesis, so the ECO needs 150 to            with a zero enable register, and the hold        run record), slice:eco_hold
-      300 cells in the densest cluster.                        masking, mask hold and held read are in the
-                                                               base netlist and its timing.
-R-8   The IR-drop split gave the slice five times what medium   0.5% in a slice and 2.5% at the top, with the    sign-off ir at both levels (not yet run)
-      it needs and the top too little.                         bump model fixed before the grid.
-R-9   Below 128 queues per slice some queue codes      medium   An unmapped queue's miss is accepted, dropped    none needed at ``QUEUES`` = 128, where every
-      address no state.                                        and counted, and other requests to it have no    code maps (top:random checks every code)
-                                                               effect (Interface 3.1).
-R-10  The latency table missed the head-select cycle.  low      The table is rebuilt from the register list      top:latency (``cpl_latency_cycles``)
-                                                               (Specification 4.1): 12 cycles.
-R-11  A token waits in its merger buffer without       high     Every merger buffer entry and slice output FIFO  top:invalidate, pipeline model
-      channel credits while an invalidation of its             entry is compared with each invalidation while
-      queue is accepted, and a fixed history no longer         it waits, and the history covers only the fixed
-      covers it.                                               link stages (Specification 4.8).
-R-12  A refetched descriptor misses again and is       high     Sender rule 4: the fetcher holds it and later    message model (order fails without the rule),
-      logged behind younger descriptors of its queue,          descriptors of the queue until the ring drains   bench assertion on the fetcher's stimulus
-      which breaks order although every compare passes.        (Specification 7).
-R-13  Seven invalidations leave the guard below eight, medium   The guard limit is derived from the              slice:epoch, pipeline model (limit 6 passes,
-      an eighth between pick and filter wraps the              invalidations that can reach the queue between   limit 7 fails)
-      epoch, and the token leaves unmarked.                    head select and filter: at most 6 is safe, and
-                                                               5 is used (Specification 4.8).
-R-14  The ECO's hold condition needs the granted       high     A per-queue pairable bit is selected by the      slice:eco_hold, pick loop record
-      queue's head, selected one cycle after the               arbiter in parallel with the grant and
-      grant, so it arrives a cycle late or lengthens           registered as the hold source, with that path
-      the frozen loop.                                         timed in the base (Specification 4.6).
-===== ================================================ ======== ================================================ ===============================================
+R-3   Queue A is full and a ninth miss stalls the       high     Sender rules 1 to 3, overflow stall with a       top:overflow, slice:pick, message model
+      miss path. A miss for empty queue B waits at the           sticky flag, completion matching on accepted     (deadlock, release)
+      port, its completion matches nothing, and B                entries not yet logged, and a CSR release
+      waits for ever.                                            (Interface 3.1, 4).
+R-4   (a) A queue's last token has aged eight           high     The guard counts invalidations since the queue   top:invalidate, slice:epoch, both models
+      invalidations and its pick clears the guard                was empty and saturates at 5, the head select
+      before the filter. (b) A held miss sees eight              copies it into a forced flag, the guard clears
+      invalidations while the guard stays zero.                  one cycle after the count reaches zero, and a
+                                                                 marked entry saturates it (Specification 4.5).
+R-5   A core reset reloads eight credits while the      medium   The fetcher's refetch receiver shares            top:core_reset
+      fetcher still owes eight, so sixteen are                   ``core_rst_n``, credits during reset are
+      outstanding against eight entries.                         ignored, and an assertion bounds the counter.
+R-6   With the divider held in a CSR reset, CSR         high     ``core_rst_n`` is the master reset, the divider  top:core_reset, top:csr_reset, four-state
+      registers were never clocked in reset and could            runs two cycles into it, the CSR block stays in  reset check
+      complete a handshake after restart.                        reset two ``csr_clk`` edges after restart, and
+                                                                 AXI4-Lite ready and valid are low meanwhile
+                                                                 (Specification 5).
+R-7   A grant-hold input tied off in the base is        high     The base drives the hold from a kept register    base netlist holds the hold logic (synthesis
+      removed by synthesis, so the ECO needs 150 to              with a zero enable register, and the hold        run record), slice:eco_hold (both revisions),
+      300 cells in the densest cluster.                          masking, mask hold and held read are in the      slice:eco_meet and top:eco_meet (ECO revision,
+                                                                 base netlist and its timing.                     passed in ``build/signoff/eco_function_slice``
+                                                                                                                  and ``eco_function_top``)
+R-8   The IR-drop split gave the slice five times what  medium   0.5% in a slice and 2.5% at the top, with the    sign-off ir at both levels (not yet run)
+      it needs and the top too little.                           bump model fixed before the grid.
+R-9   Below 128 queues per slice some queue codes       medium   An unmapped queue's miss is accepted, dropped    none needed at ``QUEUES`` = 128, where every
+      address no state.                                          and counted, and other requests to it have no    code maps (top:random checks every code)
+                                                                 effect (Interface 3.1).
+R-10  The latency table missed the head-select cycle.   low      The table is rebuilt from the register list      top:latency (``cpl_latency_cycles``)
+                                                                 (Specification 4.1): 12 cycles.
+R-11  A token waits in its merger buffer without        high     Every merger buffer entry and slice output FIFO  top:invalidate, pipeline model
+      channel credits while an invalidation of its               entry is compared with each invalidation while
+      queue is accepted, and a fixed history no longer           it waits, and the history covers only the fixed
+      covers it.                                                 link stages (Specification 4.8).
+R-12  A refetched descriptor misses again and is        high     Sender rule 4: the fetcher holds it and later    message model (order fails without the rule),
+      logged behind younger descriptors of its queue,            descriptors of the queue until the ring drains   bench assertion on the fetcher's stimulus
+      which breaks order although every compare passes.          (Specification 7).
+R-13  Seven invalidations leave the guard below eight,  medium   The guard limit is derived from the              slice:epoch, pipeline model (limit 6 passes,
+      an eighth between pick and filter wraps the                invalidations that can reach the queue between   limit 7 fails)
+      epoch, and the token leaves unmarked.                      head select and filter: at most 6 is safe, and
+                                                                 5 is used (Specification 4.8).
+R-14  The ECO's hold condition needs the granted        high     A per-queue pairable bit is selected by the      slice:eco_hold (both revisions), pick loop
+      queue's head, selected one cycle after the                 arbiter in parallel with the grant and           record, slice:eco_meet and top:eco_meet (ECO
+      grant, so it arrives a cycle late or lengthens             registered as the hold source, with that path    revision, passed in
+      the frozen loop.                                           timed in the base (Specification 4.6).           ``build/signoff/eco_function_slice`` and
+                                                                                                                  ``eco_function_top``)
+===== ================================================= ======== ================================================ ===============================================

@@ -554,18 +554,18 @@ lies around it.
 All signal pins lie on the spine edge (south in the master orientation), with
 the clock pin at its middle. The pin count is listed in the following table.
 
-=============================== ====== =======
-Group                           In     Out
-=============================== ====== =======
-clk, rst_n, scan_en             3
-scan_in, scan_out               4      4
-log_ and log_credit             39     1
-fill_, inv_, release_           29
-inspect_                        7      23
-out_ and out_credit             1      38
-overflow                               1
-total                           83     67
-=============================== ====== =======
+==================================== ====== =======
+Group                                In     Out
+==================================== ====== =======
+``clk``, ``rst_n``, ``scan_en``      3
+``scan_in``, ``scan_out``            4      4
+``log_`` and ``log_credit``          39     1
+``fill_``, ``inv_``, ``release_``    29
+``inspect_``                         7      23
+``out_`` and ``out_credit``          1      38
+``overflow``                                1
+total                                83     67
+==================================== ====== =======
 
 The 150 pins need 0.67 um of edge each on a 100 um edge, well above the M4
 and M5 track pitch. The slice routes on M1 to M6, with M6 straps as its supply

@@ -44,23 +44,23 @@ passed all 20 runs.
 
 The verdicts and main figures are given in the following table.
 
-==================================  ======================  ======================
-Figure                              txr_slice               txr_top
-==================================  ======================  ======================
-Verdict                             SIGNOFF PASS, 28 passed SIGNOFF OPEN, 28 passed,
-                                                            ir open
-Setup slack, func at SS             +58.5 ps                +104.2 ps
-Hold slack, func at FF              +9.5 ps                 +10.8 ps
-Clock latency, skew at SS           173 ps, 25.6 ps         439 ps, 42.9 ps
-Port skew                           14.1 ps                 21.7 ps
-Power on the workload (TT)          39.2 mW                 318.3 mW
-Static drop, worst rail             0.27%                   VSS 3.16%, VDD 2.27%
-Synthesized cells                   24,041                  11,095
-Cells over both levels                                      203,378
-DRC and router markers judged       0, 0                    0, 0
-Coverage, lines and branches        100%, 100%              100%, 100%
-Mutants caught, all and control     100%, 100%              100%, 95%
-==================================  ======================  ======================
+==================================  ========================  ========================
+Figure                              txr_slice                 txr_top
+==================================  ========================  ========================
+Verdict                             SIGNOFF PASS, 28 passed   SIGNOFF OPEN, 28 passed,
+                                                              ir open
+Setup slack, func at SS             +58.5 ps                  +104.2 ps
+Hold slack, func at FF              +9.5 ps                   +10.8 ps
+Clock latency, skew at SS           173 ps, 25.6 ps           439 ps, 42.9 ps
+Port skew                           14.1 ps                   21.7 ps
+Power on the workload (TT)          39.2 mW                   318.3 mW
+Static drop, worst rail             0.27%                     VSS 3.16%, VDD 2.27%
+Synthesized cells                   24,041                    11,095
+Cells over both levels                                        203,378
+DRC and router markers judged       0, 0                      0, 0
+Coverage, lines and branches        100%, 100%                100%, 100%
+Mutants caught, all and control     100%, 100%                100%, 95%
+==================================  ========================  ========================
 
 The top's drop line from the report is:
 

@@ -193,7 +193,7 @@ scripts.
 =======  ====================================  =========================  ==============  =========
 Fix      Change                                Model run                  VSS worst       VDD worst
 =======  ====================================  =========================  ==============  =========
-none     run top-signoff-2 as it is                                           22.1 mV, 3.16%  2.27%
+none     run top-signoff-2 as it is                                       22.1 mV, 3.16%  2.27%
 a        four M9 straps under each pad         M9 and V8 x 0.5            20.4 mV, 2.91%  2.17%
 b        VSS M8 as VDD, 2 in 19.2 um           M8 x 0.5                   17.6 mV, 2.51%  2.27%
 b        VSS M8 every 6.4 um, as intended      M8 x 1/3                   15.6 mV, 2.22%  2.27%

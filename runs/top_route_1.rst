@@ -82,7 +82,7 @@ Grid                                     VDD drop     VSS drop
 =======================================  ===========  ===========
 M9 1.6 um pairs, M8 1.6 um at 21.6 and   3.48%        3.74%
 10.8 um, M7 at 5.4 um
-M9 2 um straps under each pad column,   2.95%        3.73%
+M9 2 um straps under each pad column,    2.95%        3.73%
 M8 2 um at 7.2 um over the slices
 As above, M7 pairs at 2.7 um             2.51%        3.34%
 As above, M7 offset so that a strap of   2.26%        3.15%
@@ -90,7 +90,7 @@ either rail lies within 1.03 um of each
 slice centre, M8 at 6.4 um over the
 slices (slice views of run
 slice-route-4)
-As above, four M9 straps under each     2.01%        2.86%
+As above, four M9 straps under each      2.01%        2.86%
 pad column, 4.67 um apart (trial,
 not committed)
 =======================================  ===========  ===========
