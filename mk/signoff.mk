@@ -6,13 +6,18 @@ OWN_CHECKS := flat-timing ir-sum scan-shift check-reset-netlist check-slvt check
 
 .PHONY: signoff own-checks
 
-# The slice runs first, because the top reads its views and GDS and its
-# sign-off verdict. Every own check runs even when one fails, and the target
-# fails at the end if any did.
+# Both revisions, the base first. In each the slice runs first, because the
+# top reads its views and GDS and its sign-off verdict. Every step runs even
+# when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_STEPS := signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco
+
 signoff:
-	$(MAKE) --no-print-directory signoff-slice
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory own-checks
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 own-checks:
 	@failed=""; \
