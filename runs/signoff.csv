@@ -13,6 +13,22 @@ txr_slice,setup_slack_ns,0.05848
 txr_slice,synth_cells,24041
 txr_slice,timed_endpoints,20294
 txr_slice,wire_length_um,188201
+txr_slice-eco,bench_hold_per_1000,270
+txr_slice-eco,bench_log_rate_milli,1000
+txr_slice-eco,bench_replay_rate_milli,1000
+txr_slice-eco,cell_area_um2,3969.78
+txr_slice-eco,core_area_um2,8298.62
+txr_slice-eco,die_area_um2,8698.34
+txr_slice-eco,eco_instances,1
+txr_slice-eco,excepted_endpoints,0
+txr_slice-eco,exceptions,2
+txr_slice-eco,hold_slack_ns,0.009485
+txr_slice-eco,period_ns,1
+txr_slice-eco,power_mw,39.0626
+txr_slice-eco,setup_slack_ns,0.058477
+txr_slice-eco,synth_cells,23962
+txr_slice-eco,timed_endpoints,20294
+txr_slice-eco,wire_length_um,188203
 txr_top,bench_busy_end_ns,5106
 txr_top,bench_busy_start_ns,4106
 txr_top,bench_cpl_latency_cycles,12
