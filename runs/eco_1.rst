@@ -82,9 +82,10 @@ Sign-off hold slack, whole run       +9.5 ps    +9.5 ps
 ==================================== ========== ==========
 
 The base figures are from the whole run with release bars on commit
-2e693e7 (SIGNOFF PASS, 29 checks), the ECO figures from the whole run of
-``signoff/txr_slice-eco.toml`` with ``--record`` on the same commit
-(SIGNOFF PASS, 29 checks, with ``frozen`` among them). The slice's power
+4d7c900 (SIGNOFF PASS, 29 checks), the ECO figures from the whole run of
+``signoff/txr_slice-eco.toml`` with ``--record`` on commit c1eeb64 (SIGNOFF
+PASS, 29 checks, with ``frozen`` among them). The slice's sources and
+layout are the same in both commits. The slice's power
 fell from 39.16 to 39.06 mW, since a held grant reads no macro. The scan
 shift simulation passes on the ECO netlist through all four chains
 (lengths 1170, 1171, 1170 and 1171).
