@@ -303,7 +303,7 @@ $(TOP_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-top
 # Whole sign-off of the routed top, one whole run on a machine at a time.
 # The bump feed points are written from the final DEF first.
 signoff-top: gds-top
-	python3 scripts/bump_sources.py $(TOP_RESULTS)/6_final.def --toml signoff/txr_top.common.toml --bumps 36
+	python3 scripts/bump_sources.py $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final.def --toml signoff/txr_top.common.toml --bumps 36
 	signoff run signoff/txr_top.toml -j $(SIGNOFF_CORES) --record
 
 # Picture of the routed top, drawn by OpenROAD from the final DEF

@@ -34,16 +34,16 @@ txr_top,bench_busy_start_ns,4106
 txr_top,bench_cpl_latency_cycles,12
 txr_top,bench_cycles,6525
 txr_top,bench_refetch_rate_milli,2000
-txr_top,cell_area_um2,3121.75
+txr_top,cell_area_um2,3071.61
 txr_top,core_area_um2,90871
 txr_top,die_area_um2,92280.9
 txr_top,excepted_endpoints,24
 txr_top,exceptions,10
-txr_top,hold_slack_ns,0.010823
+txr_top,hold_slack_ns,0.010518
 txr_top,max_delays_ns,1
 txr_top,period_ns,1
-txr_top,power_mw,318.31
-txr_top,setup_slack_ns,0.104158
+txr_top,power_mw,318.243
+txr_top,setup_slack_ns,0.111259
 txr_top,synth_cells,11095
 txr_top,timed_endpoints,17159
-txr_top,wire_length_um,197414
+txr_top,wire_length_um,196538
