@@ -119,17 +119,19 @@ the ``axil_`` ports on the ``core_clk`` edges that end a cycle in which
 ``csr_phase`` is high.
 
 The measured insertion and skew of the base revision are listed in the
-following table. The flat figures come from ``make flat-timing`` on the
-netlists and parasitics of the runs slice-signoff-2 and top-signoff-2 (Runs
-signoff-2: Both Levels on the Frozen RTL, sections 3 and 4). The level
-figures come from those runs and count only the registers of their own level.
+following table. The flat figures come from ``make flat-timing`` in the
+clean checkout's ``make signoff`` (run release-1) on the netlists and
+parasitics of its whole runs. The level figures come from the earlier whole
+runs slice-signoff-2 and top-signoff-2 and count only the registers of their
+own level. The top has since been laid out again with its present grid, and
+its port registers now lie at a mean of 444.8 ps (release-1).
 
 ===================================== ============ ==================== ===================
 Figure at SS                          Budget       Measured             Run
 ===================================== ============ ==================== ===================
-``core_clk`` insertion, flat          ≤ 600 ps     496.3 ps             flat, signoff-2
-``csr_clk`` insertion, flat           ≤ 700 ps     453.5 ps             flat, signoff-2
-``core_clk`` skew across both levels  ≤ 100 ps     52.5 ps              flat, signoff-2
+``core_clk`` insertion, flat          ≤ 600 ps     500.6 ps             flat, release-1
+``csr_clk`` insertion, flat           ≤ 700 ps     466.6 ps             flat, release-1
+``core_clk`` skew across both levels  ≤ 100 ps     55.2 ps              flat, release-1
 Top registers, latency and skew       about 400 ps 439 ps, 42.9 ps      top-signoff-2
 Slice registers, latency and skew     about 200 ps 173 ps, 25.6 ps      slice-signoff-2
 ===================================== ============ ==================== ===================
@@ -222,12 +224,13 @@ each counted with its own run's power.
 ============== ============ ===================== ======================= ===============
 Level          Power        Drop limit per rail   Measured drop           Run
 ============== ============ ===================== ======================= ===============
-``txr_slice``  39.2 mW      0.5% (3.5 mV)         VSS 0.27%, VDD 0.26%    slice-signoff-2
-``txr_top``    318.3 mW     2.5% (17.5 mV)        see README              top-signoff-2
-both levels                 3% (21 mV)            see README
+``txr_slice``  39.2 mW      0.5% (3.5 mV)         VSS 0.27%, VDD 0.26%    release-1
+``txr_top``    318.2 mW     2.5% (17.5 mV)        VDD 1.61%, VSS 1.57%    release-1
+both levels                 3% (21 mV)            1.88%                   release-1
 ============== ============ ===================== ======================= ===============
 
-Of the top's 318.3 mW, 313.3 mW are the eight slices and 5.0 mW the top's
+In the ECO revision each slice draws 39.06 mW, since a held grant reads no
+macro. Of the top's 318.2 mW, 313.3 mW are the eight slices and 5.0 mW the top's
 own logic. Each ring macro counts as 2.5 mW.
 
 The figures assume the bump grid that the chip must provide over the block.
@@ -271,13 +274,11 @@ Chains    Length       Top's own   Inverts
 10 Not signed off
 =================
 
-The following items are open or unchecked.
+Both revisions of both levels pass the sign-off command (SIGNOFF PASS, with
+the release bars), and the project's own checks pass (run release-1). The
+following items are outside what those runs judge, or are weaknesses that
+are known.
 
-* The top's static IR drop and the summed drop of both levels are open (see
-  README). The top's verdict is SIGNOFF OPEN, and the block is not signed
-  off.
-* The ECO revision has no whole sign-off run of either level, so
-  ``make handoff`` stops at that revision and writes the base revision only.
 * The ring macro's timing is typical only and it has no layout, so the
   figures that rest on it are estimates.
 * The three parasitics files of each level are identical, because the
@@ -285,6 +286,12 @@ The following items are open or unchecked.
 * The Liberty views leave out path exceptions with ``-to`` or ``-through``,
   so they can be tighter than the block. The sign-off command does not
   compare a level's Liberty with its layout.
+* The constraints time the port budgets against the clock tree with the
+  sign-off command's helper (``/opt/signoff/sdc.tcl``). A chip team without
+  that command must replace those lines with fixed input and output delays.
 * No capture mode (``scan_mode`` 1, ``scan_en`` 0) is constrained or timed.
 * The sign-off DRC deck ran on a sample of windows, as it does on every die
   of this size.
+* In the ECO revision a pair is formed only while a slice's output keeps
+  up. Under sustained credit backpressure, as in the top testbench's
+  workload, no grant is held (Blencathra-TXR Specification, section 13.2).
