@@ -47,3 +47,22 @@ txr_top,setup_slack_ns,0.111259
 txr_top,synth_cells,11095
 txr_top,timed_endpoints,17159
 txr_top,wire_length_um,196538
+txr_top-eco,bench_busy_end_ns,5106
+txr_top-eco,bench_busy_start_ns,4106
+txr_top-eco,bench_cpl_latency_cycles,12
+txr_top-eco,bench_cycles,6525
+txr_top-eco,bench_hold_per_1000,0
+txr_top-eco,bench_refetch_rate_milli,2000
+txr_top-eco,cell_area_um2,3071.61
+txr_top-eco,core_area_um2,90871
+txr_top-eco,die_area_um2,92280.9
+txr_top-eco,excepted_endpoints,24
+txr_top-eco,exceptions,10
+txr_top-eco,hold_slack_ns,0.010518
+txr_top-eco,max_delays_ns,1
+txr_top-eco,period_ns,1
+txr_top-eco,power_mw,317.454
+txr_top-eco,setup_slack_ns,0.111259
+txr_top-eco,synth_cells,11095
+txr_top-eco,timed_endpoints,17159
+txr_top-eco,wire_length_um,196538
