@@ -64,9 +64,13 @@ if [ "$source_kind" = rtl ]; then
 else
   # The kit has behavioural models of its RVT cells only. LVT and SLVT cells
   # are logically the same, so a copy of each netlist names the RVT twins.
+  # Copies are numbered, because a layout netlist of each level has the same
+  # file name.
+  index=0
   for source in "$netlist" "${blocks[@]}"; do
     [ -f "$source" ] || fail "cannot check: no netlist at $source"
-    copy=$out_dir/$(basename "${source%.*}").sim.v
+    copy=$out_dir/netlist_$index.sim.v
+    index=$((index + 1))
     sed -E 's/_ASAP7_75t_(SL|L)([[:space:](])/_ASAP7_75t_R\2/g' "$source" > "$copy" \
       || fail "cannot check: copy of $source not written"
     files+=("$copy")
