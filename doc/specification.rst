@@ -762,5 +762,9 @@ CSR block reset                         None, because it does not reach the slic
 The RTL of the base revision is frozen at commit 7ba7679, the last RTL change
 (the start of the slice assertions after a reset), on which both levels were
 laid out and signed off. Any later RTL change needs a reason from a sign-off
-report, a review or a failing test, stated in its commit message. The ECO
-revision changes the RTL only through a patch applied to a copy.
+report, a review or a failing test, stated in its commit message. One such
+change followed: the top's own assertions start once their reset has been
+held for the depth of the reset pipeline (commit 7a25049), because they
+fired in runs from random register contents. It touches assertions only,
+and the synthesized netlist is unchanged. The ECO revision changes the RTL
+only through a patch applied to a copy.

@@ -40,3 +40,8 @@ top-signoff-2,2026-12-21,txr_top,sign-off,104.2,0.0,10.8,,0,3121.8,85978cf,"whol
 top-grid-5,2026-12-21,txr_top,final,,,,,0,3121.8,7a25049,"four M9 straps of each rail under each pad column, 4.67 um apart, by the bump rule; --only power,ir: drop 2.01% VDD, 2.86% VSS"
 top-grid-6,2026-12-21,txr_top,final,,,,,0,3121.8,7a25049,"as top-grid-5 with the extra M8 over the slice rows given to VSS; --only power,ir: drop 2.82% VDD, 1.95% VSS"
 top-grid-7,2026-12-21,txr_top,final,,,,,0,3121.8,7a25049,"as top-grid-5 with one M8 stripe command, rails alternating every 3.2 um over the die; --only power,ir: drop 1.61% VDD, 1.57% VSS"
+eco-1,2026-12-21,txr_slice,final,26.7,0.0,10.2,,0,3969.8,73bbdb4,"ECO script on the routed slice: one INVx1 on fill sites, 3 nets rerouted, no violation; flow timing equal to the base's"
+release-1,2026-12-21,txr_slice,sign-off,58.5,0.0,9.5,,0,3969.7,0a958e8,"clean checkout's make signoff: SIGNOFF PASS, 28 checks; drop 0.27%; release bars passed on the main build"
+release-1,2026-12-21,txr_top,sign-off,111.3,0.0,10.5,,0,3071.6,0a958e8,"clean checkout's make signoff: SIGNOFF PASS, 29 checks; drop 1.61% VDD, 1.57% VSS; flat +42.6/+9.6 ps, insertion 500.6 ps, skew 55.2 ps; release bars passed"
+release-1,2026-12-21,txr_slice-eco,sign-off,58.5,0.0,9.5,,0,3969.8,0a958e8,"clean checkout's make signoff: SIGNOFF PASS, 29 checks, 1 cell added; release bars passed"
+release-1,2026-12-21,txr_top-eco,sign-off,111.3,0.0,10.5,,0,3071.6,724dc6d,"clean checkout's make signoff-top-eco: SIGNOFF PASS, 30 checks, netlist and clock tree frozen; drop 1.61% VDD, 1.57% VSS"
