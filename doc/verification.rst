@@ -347,11 +347,14 @@ has taken the token, and a write at the end of the read cycle is not seen by
 that read (Specification, section 13.2). The mutant therefore costs one macro
 read per pair and changes no output, so no test can catch it.
 
-7.4 Not run
------------
+7.4 Gate level and what was not run
+-----------------------------------
 
-Only the function checks of the sign-off command were run on the ECO
-revision. Its gate-level runs, the layout checks and the own checks were not
-run for this section. The mutant draws used the default seed only. The
+The whole sign-off runs of the ECO revision (run release-1) then ran both
+benches on the synthesized and final netlists as well, from three random
+starts and from all ones (``gatesim``, 20 items in the slice and 22 in the
+top), and all passed, as did the scan shift simulation and the four-state
+reset check on the ECO netlists. The mutant draws used the default seed
+only. The
 protocol models of the Blencathra-TXR Protocol Check do not model the hold, so
 no model check covers the ECO. No run of either level failed.
