@@ -96,4 +96,22 @@ csr_clk insertion (flat)          453.5 ps         466.6 ps
 those of the clean clone, once for each level and revision. Its verdict
 lines are listed in the following table.
 
-RELEASE_TABLE
+======================= ======== =====================================================================
+Configuration           Commit   Verdict line
+======================= ======== =====================================================================
+txr_slice.toml          4d7c900  SIGNOFF PASS txr_slice: 29 passed; not applicable: frozen, antenna,
+                                 rebuilt, levels, faults
+txr_slice-eco.toml      3126b4f  SIGNOFF PASS txr_slice-eco: 30 passed; not applicable: antenna,
+                                 rebuilt, levels, faults
+txr_top.toml            0188c4c  SIGNOFF PASS txr_top: 30 passed; not applicable: frozen, antenna,
+                                 rebuilt, faults
+txr_top-eco.toml        69e4477  SIGNOFF PASS txr_top-eco: 31 passed; not applicable: antenna,
+                                 rebuilt, faults
+======================= ======== =====================================================================
+
+The commits differ only in documents, records and the ECO top's frozen
+start, and the layout files that each run read are those of section 1.
+``make handoff`` then wrote both revisions from these runs into
+``build/handoff/base`` and ``build/handoff/eco``, each with a manifest of
+sha256 sums. CI (``.ci/run``, 18 steps) passed on commit 295a211 from a
+clean clone with an empty home folder in 10 minutes 46 seconds.

@@ -44,4 +44,4 @@ eco-1,2026-12-21,txr_slice,final,26.7,0.0,10.2,,0,3969.8,73bbdb4,"ECO script on 
 release-1,2026-12-21,txr_slice,sign-off,58.5,0.0,9.5,,0,3969.7,0a958e8,"clean checkout's make signoff: SIGNOFF PASS, 28 checks; drop 0.27%; release bars passed on the main build"
 release-1,2026-12-21,txr_top,sign-off,111.3,0.0,10.5,,0,3071.6,0a958e8,"clean checkout's make signoff: SIGNOFF PASS, 29 checks; drop 1.61% VDD, 1.57% VSS; flat +42.6/+9.6 ps, insertion 500.6 ps, skew 55.2 ps; release bars passed"
 release-1,2026-12-21,txr_slice-eco,sign-off,58.5,0.0,9.5,,0,3969.8,0a958e8,"clean checkout's make signoff: SIGNOFF PASS, 29 checks, 1 cell added; release bars passed"
-release-1,2026-12-21,txr_top-eco,sign-off,111.3,0.0,10.5,,0,3071.6,724dc6d,"clean checkout's make signoff-top-eco: SIGNOFF PASS, 30 checks, netlist and clock tree frozen; drop 1.61% VDD, 1.57% VSS"
+release-1,2026-12-21,txr_top-eco,sign-off,111.3,0.0,10.5,,0,3071.6,724dc6d,"clean checkout's make signoff-top-eco: SIGNOFF PASS, 30 checks, netlist and clock tree frozen; drop 1.61% VDD, 1.57% VSS; release bars passed"
