@@ -7,9 +7,8 @@ Run release-1: Clean Checkout, Both Revisions
 
 A clean clone of commit 4d7c900 with an empty build folder ran ``make
 gds-top eco-top eco-views-slice eco-synth-slice`` (4 threads, 6 minutes 15
-seconds for both levels and the ECO). Every file that sign-off and the
-hand-off read came out equal, byte for byte, to the main build's, as listed
-in the following table. The GDS files are equal too, since the flow now
+seconds for both levels and the ECO). Each file listed in the following
+table came out equal, byte for byte, to the main build's. The GDS files are equal too, since the flow now
 writes their time stamps as zero.
 
 ================================================ ============
