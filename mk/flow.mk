@@ -13,7 +13,7 @@ SLICE_VIEWS   := $(FLOW_BUILD)/txr_slice/views
 SLICE_LAYOUT  := flow/txr_slice/config.mk flow/scan_swap.tcl flow/scan_stitch.tcl \
                  flow/slice_macros.tcl flow/slice_bank_row.tcl flow/slice_pdn.tcl \
                  flow/slice_grid.tcl flow/slice_pins.tcl flow/slice_pick_region.tcl \
-                 flow/tapcell.tcl flow/report_placement.tcl tools/flow.mk
+                 flow/tapcell.tcl flow/report_placement.tcl flow/spare_islands.tcl tools/flow.mk
 SLICE_BACKEND := flow/txr_slice/config.mk flow/txr_slice/backend.mk flow/slice_cts_pre.tcl \
                  flow/slice_cts_post.tcl tools/flow.mk
 
@@ -21,7 +21,7 @@ TOP_SYNTH   := $(FLOW_BUILD)/txr_top/synth
 TOP_RESULTS := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/base
 TOP_LAYOUT  := flow/txr_top/config.mk flow/scan_swap.tcl flow/top_scan_stitch.tcl \
                flow/top_macros.tcl flow/top_pdn.tcl flow/top_pins.tcl flow/tapcell.tcl \
-               flow/report_placement.tcl tools/flow.mk
+               flow/report_placement.tcl flow/spare_islands.tcl tools/flow.mk
 TOP_BACKEND := flow/txr_top/config.mk flow/txr_top/backend.mk flow/top_clock_tree.tcl \
                flow/top_post_cts.tcl tools/flow.mk
 
@@ -344,13 +344,30 @@ check-floorplan: place-slice
 	  $(call layout_script,txr_top,scripts/check_floorplan.tcl,CHECK_DATABASE=3_place.odb); \
 	else echo "check_floorplan: txr_top is not placed, so it is not checked"; fi
 
-# The case moves the slice's pins to the north edge in its settings, so the
-# check must fail on the placed slice.
+# $(call floorplan_fault,NAME,VARIABLES,FAULT) runs the slice's check on a
+# bad input, which passes only if the check fails and its log holds FAULT,
+# an extended regular expression. The log is read because a failure for any
+# other reason would prove nothing about the case.
+SLICE_LOGS := $(FLOW_BUILD)/txr_slice/logs/asap7/txr_slice/base
+define floorplan_fault
+rm -f $(SLICE_LOGS)/$(1).log
+if $(call layout_script,txr_slice,scripts/check_floorplan.tcl,CHECK_DATABASE=3_place.odb \
+     RUN_LOG_NAME_STEM=$(1) $(2)); then \
+  echo "$(1): the check passed its bad input"; exit 1; \
+elif grep -Eq 'FAIL: .*$(3)' $(SLICE_LOGS)/$(1).log; then \
+  echo "$(1): the check failed on its bad input as it must"; \
+else echo "$(1): the check failed, but not with the fault '$(3)'"; exit 1; fi
+endef
+
+# The cases are the slice's pins moved to the north edge in its settings, a
+# spare flop behind a functional clock gate, a spare flop taken out of its
+# chain (both edits of the placed database in memory), and a spare table
+# that gives the pick cluster 4 islands instead of 5.
 check-floorplan-fail: place-slice
-	if $(call layout_script,txr_slice,scripts/check_floorplan.tcl,CHECK_DATABASE=3_place.odb \
-	     DESIGN_CONFIG=$(CURDIR)/tests/cases/txr_slice_pin_side.mk RUN_LOG_NAME_STEM=check_floorplan_fail); then \
-	  echo "check-floorplan-fail: the check passed a slice with its pins on the wrong edge"; exit 1; \
-	else echo "check-floorplan-fail: the check failed as it must"; fi
+	$(call floorplan_fault,check_floorplan_fail,DESIGN_CONFIG=$(CURDIR)/tests/cases/txr_slice_pin_side.mk,SLICE_PIN_EDGE is top)
+	$(call floorplan_fault,check_floorplan_gated_clock,CHECK_EDIT_TCL=$(CURDIR)/tests/cases/spare_gated_clock.tcl,spare flop .* passes clock gates)
+	$(call floorplan_fault,check_floorplan_off_chain,CHECK_EDIT_TCL=$(CURDIR)/tests/cases/spare_off_chain.tcl,spare flop .* is on no scan chain)
+	$(call floorplan_fault,check_floorplan_table_count,CHECK_SPECIFICATION=$(CURDIR)/tests/cases/spare_table_count.rst,spare unit pick has 5 islands)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

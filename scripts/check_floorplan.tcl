@@ -9,6 +9,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_DATABASE)
 
+set project [file dirname [file dirname [file normalize [info script]]]]
+set specification $project/doc/specification.rst
+if {[info exists ::env(CHECK_SPECIFICATION)] && $::env(CHECK_SPECIFICATION) ne ""} {
+  set specification [file normalize $::env(CHECK_SPECIFICATION)]
+}
+
+# A bad input of the tests is an edit of the database in memory, made here
+if {[info exists ::env(CHECK_EDIT_TCL)] && $::env(CHECK_EDIT_TCL) ne ""} {
+  puts "check_floorplan: editing the database with $::env(CHECK_EDIT_TCL)"
+  source $::env(CHECK_EDIT_TCL)
+}
+
 set level $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -24,6 +36,8 @@ proc note {text} { lappend ::notes $text }
 # ----------------------------------------------------------------------------
 set targets {
   txr_slice {
+    spare_level slice
+    clock_port clk
     start_utilization {52.0 56.0}
     placed_utilization_max 72.0
     macro_count 4
@@ -33,6 +47,9 @@ set targets {
     routing {M2 M6}
   }
   txr_top {
+    spare_level top
+    clock_port core_clk
+    csr_clock_gate u_csr_clock_gate.u_icg
     slice_count 8
     slice_channel_max 12.0
     chains 8
@@ -97,6 +114,8 @@ foreach bterm [$block getBTerms] {
 # through the buffers and inverters that placement and repair put on the
 # way. A hardened block on the way is entered at its scan_in pin and left at
 # the scan_out pin of the same index, and its own chain counts as one link.
+# Spare flops are counted apart from the balance, since each one joins the
+# chain that passes nearest to its island.
 proc next_links {net {depth 0}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -152,6 +171,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set net [$scan_in getNet]
   set length 0
+  set spares 0
   set last ""
   set ended 0
   while {1} {
@@ -171,7 +191,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$kind eq "block"} {
       set net [[$inst findITerm "scan_out\[$index\]"] getNet]
     } else {
-      incr length
+      if {[string match spare_* $last]} { incr spares } else { incr length }
       set net [[$inst findITerm QN] getNet]
     }
     if {$net eq "NULL"} {
@@ -184,7 +204,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[regexp {(^|\.)stage1_q} $last]} {
     fault "chain $chain ends on the synchronizer first stage $last"
   }
-  note "chain $chain: $length flops of this level, last $last"
+  note "chain $chain: $length flops of this level and $spares spare flops, last $last"
 }
 if {[llength $lengths] == $chain_count} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
@@ -202,6 +222,161 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {(^|\.)stage1_q} $name] && [string match SDF* $master]} {
     fault "synchronizer first stage $name is a scan flop"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_roles {
+  flop0 SDFH  flop1 SDFH  nand2 NAND2  nor2 NOR2   and2 AND2   or2 OR2  inv0 INV
+  inv1  INV   buf   BUF   aoi22 AOI22  oai22 OAI22 tiehi TIEHI tielo TIELO
+}
+
+# Islands of this level from the specification's spare table
+set spare_level [dict get $target spare_level]
+set spare_table [dict create]
+if {![file readable $specification]} {
+  fault "no specification at $specification, so the spare islands have no target"
+} else {
+  set channel [open $specification r]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(slice|top)\s+(\w+)\s+.*\s+(core_clk|csr_clk)\s+(\d+)\s*$} $line -> row_level unit clock count]
+        && $row_level eq $spare_level} {
+      dict set spare_table $unit [list $clock $count]
+    }
+  }
+  close $channel
+  if {[dict size $spare_table] == 0} {
+    fault "the spare table of $specification has no rows for the $spare_level level"
+  }
+}
+
+# Islands in the database, by instance name
+set islands [dict create]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_(\w+)_([0-9]+)_([a-z0-9]+)$} $name -> unit number role] ||
+      ![dict exists $spare_roles $role]} {
+    fault "spare cell $name does not follow spare_<unit>_<n>_<role>"
+    continue
+  }
+  if {![string match [dict get $spare_roles $role]* [[$inst getMaster] getName]]} {
+    fault "spare cell $name is a [[$inst getMaster] getName]"
+  }
+  dict lappend islands $unit,$number $role
+  if {[string match flop* $role]} { lappend spare_flops [list $inst $unit $number] }
+}
+
+set unit_islands [dict create]
+dict for {island roles} $islands {
+  lassign [split $island ,] unit number
+  dict incr unit_islands $unit
+  set missing {}
+  foreach role [dict keys $spare_roles] {
+    if {$role ni $roles} { lappend missing $role }
+  }
+  if {[llength $missing]} {
+    fault "spare island ${unit}_$number lacks its [join $missing {, }]"
+  }
+}
+dict for {unit row} $spare_table {
+  set found [expr {[dict exists $unit_islands $unit] ? [dict get $unit_islands $unit] : 0}]
+  if {$found != [lindex $row 1]} {
+    fault "spare unit $unit has $found islands, target [lindex $row 1]"
+  }
+}
+dict for {unit found} $unit_islands {
+  if {![dict exists $spare_table $unit]} {
+    fault "spare unit $unit is not in the spare table of the $spare_level level"
+  }
+}
+note "[dict size $islands] spare islands, [llength $spare_flops] spare flops"
+
+# Driver of a net through buffers and inverters, and through clock gates at
+# their clock pin. Gives the input port reached, the gates passed, the
+# number of inversions and, where the walk stops elsewhere, the reason.
+proc trace_back {net} {
+  set gates {}
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return [list "" $gates $inversions "an open pin"] }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $gates $inversions ""] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [list "" $gates $inversions "net [$net getName] without a driver"] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return [list "" $gates $inversions "[$inst getName] ($master)"]
+    }
+    if {[regexp {^(INV|CKINV)} $master]} { incr inversions }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$input eq ""} { return [list "" $gates $inversions "[$inst getName] without an input"] }
+    set net [$input getNet]
+  }
+  return [list "" $gates $inversions "a path of more than 64 stages"]
+}
+
+set clock_port [dict get $target clock_port]
+set csr_gate [expr {[dict exists $target csr_clock_gate] ? [dict get $target csr_clock_gate] : ""}]
+foreach spare $spare_flops {
+  lassign $spare inst unit number
+  set name [$inst getName]
+
+  # Clock: an ungated leaf of core_clk, or of csr_clk behind its own gate
+  if {[dict exists $spare_table $unit]} {
+    set clock [lindex [dict get $spare_table $unit] 0]
+    set gates_wanted [expr {$clock eq "csr_clk" ? [list $csr_gate] : {}}]
+    lassign [trace_back [[$inst findITerm CLK] getNet]] port gates inversions stop
+    if {$stop ne ""} {
+      fault "spare flop $name: its clock stops at $stop"
+    } elseif {$port ne $clock_port || $inversions % 2} {
+      fault "spare flop $name: its clock comes from [expr {$inversions % 2 ? "an inverted " : ""}]$port, target $clock_port"
+    } elseif {$gates ne $gates_wanted} {
+      set passed [expr {[llength $gates] ? [join $gates {, }] : "none"}]
+      set wanted [expr {[llength $gates_wanted] ? [join $gates_wanted {, }] : "none"}]
+      fault "spare flop $name on $clock passes clock gates $passed, target $wanted"
+    }
+  }
+
+  # Scan: on a chain, data tied low by its own island, shift enable on scan_en
+  if {![dict exists $on_chain $name,]} {
+    fault "spare flop $name is on no scan chain"
+  }
+  set data [[$inst findITerm D] getNet]
+  set tie_low spare_${unit}_${number}_tielo
+  set tied 0
+  if {$data ne "NULL"} {
+    foreach iterm [$data getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq $tie_low &&
+          [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    fault "spare flop $name: D is not tied low by $tie_low"
+  }
+  lassign [trace_back [[$inst findITerm SE] getNet]] port gates inversions stop
+  if {$stop ne ""} {
+    fault "spare flop $name: its SE stops at $stop, not at scan_en"
+  } elseif {$port ne "scan_en" || $inversions % 2 || [llength $gates]} {
+    fault "spare flop $name: its SE is not on scan_en"
   }
 }
 

@@ -71,3 +71,14 @@ export PLACE_DENSITY                = 0.62
 export GPL_TIMING_DRIVEN            = 1
 export GPL_ROUTABILITY_DRIVEN       = 1
 export POST_DETAIL_PLACE_TCL        = $(FLOW_PROJECT)/flow/report_placement.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Islands by unit, as unit:islands:clock:instances (Specification, section 14)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_PROJECT)/flow/spare_islands.tcl
+export SPARE_CLOCK_PORT      = clk
+export SPARE_ISLANDS         = pick:5:core_clk:u_pick.* \
+                               table:6:core_clk:u_queue_table.* \
+                               read:4:core_clk:u_read_pipe.* \
+                               fifo:3:core_clk:u_out_fifo.*

@@ -63,3 +63,17 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_PROJECT)/flow/report_placement.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Islands by unit, as unit:islands:clock:instances (Specification, section
+# 14). The CSR island's flops are clocked by csr_clk, behind its gate.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_PROJECT)/flow/spare_islands.tcl
+export CSR_CLOCK_GATE        = u_csr_clock_gate.u_icg
+export SPARE_ISLANDS         = merger:3:core_clk:u_merger.g_channel* \
+                               csr:4:csr_clk:u_csr.* \
+                               status:2:core_clk:u_counters.* \
+                               miss:1:core_clk:u_miss_port.*,u_spine.a_log* \
+                               cpl:1:core_clk:u_spine.cpl_tag_q*,u_spine.south_cpl*,u_spine.a_fill* \
+                               inv:1:core_clk:u_spine.inv_*,u_spine.south_inv*,u_spine.a_inv*,u_spine.pop_inv*
