@@ -13,12 +13,17 @@ registers are described in the Blencathra-TXR Interface, and its timing
 inside in the Blencathra-TXR Specification.
 
 The block exists in two revisions. The base revision is laid out at both
-levels, each with a whole sign-off run (section 10). The ECO revision
+levels, each with a whole sign-off run (section 12). The ECO revision
 changes only the slice, in which the hold enable's input is driven from the
 reset by one added inverter on fill sites of the routed base slice, with
 the touched nets routed again. The top of the ECO revision is the base top,
 frozen in netlist, placement and wiring, with the ECO slice's GDS merged in
 its place. Pins, outline and abstract are the same in both revisions.
+
+Release 1.1 adds islands of spare cells to both levels (section 10) and a
+metal revision of the top, made by rewiring the top's spare cells (section
+11). The metal revision is delivered with the base slices as
+``txr_top-metal`` and with the ECO slices as ``txr_top-eco-metal``.
 
 2 Hand-off files
 ================
@@ -73,7 +78,8 @@ revision a slice takes one token at a time from its ready queues in round
 robin. In the ECO revision a slice sends the next two tokens of a queue back
 to back when they share a ring word, so the refetches of different queues of
 one slice leave in pairs (Blencathra-TXR Interface, section 7). A receiver
-that relies only on the order within each queue needs no change.
+that relies only on the order within each queue needs no change. The metal
+revision adds ``STATUS[2]`` and reads 0x5458_5202 from ``ID`` (section 11).
 
 4 Pins and layers
 =================
@@ -271,7 +277,111 @@ Chains    Length       Top's own   Inverts
 4 to 7    5,166        484         no
 ========= ============ =========== =========
 
-10 Not signed off
+10 Spare cells
+==============
+
+10.1 Islands
+------------
+
+Both levels carry islands of spare cells for later metal changes
+(Blencathra-TXR Specification, section 14). Every island holds two scan
+flops, nine gates (NAND2, NOR2, AND2, OR2, two inverters, a buffer, AOI22
+and OAI22) and a high and a low tie cell, all LVT, in 1.62 um2. The islands
+of each level are listed in the following table.
+
+======= ========================================================== ======= ===== ========
+Level   Units, with islands                                        Islands Cells Area
+======= ========================================================== ======= ===== ========
+slice   pick cluster 5, queue table 6, read stage 4, output FIFO 3 18      234   29.1 um2
+top     merger 3, CSR block 4, STATUS flags and counters 2, miss,  12      156   19.4 um2
+        completion and invalidation distribution 1 each
+======= ========================================================== ======= ===== ========
+
+With eight slices the block holds 156 islands of 2,028 cells. Each island
+is fixed among the cells of its unit, placed before the clock tree. Its
+instances are named ``spare_<unit>_<n>_<role>`` and its tie nets
+``spare_<unit>_<n>_high`` and ``spare_<unit>_<n>_low``, with the unit keys
+and roles of the Specification, section 14.
+
+The spare flops of the CSR block's islands are clocked by ``csr_clk`` and
+all others by ``core_clk``, each from an ungated leaf of its clock tree and
+never behind a functional clock gate. Every spare flop is in the scan chain
+of its region, with SE on ``scan_en`` and D tied low. The spare flops add 36
+flops to the chains of each slice and 24 to the top's own flops, so the
+chain lengths of section 9, which are those of release 1.0, grow by them.
+
+Every gate input of an island is tied to the island's own tie net and every
+gate output is open. A metal change uses a gate by moving its inputs from
+the tie net to the new logic and wiring its output. It uses a flop by moving
+D from the tie net and adding a load on QN, so the flop keeps its clock and
+its place in the scan chain. Such a change touches wires and vias only. The
+spare flops have no reset pin, like every register of the block, so a
+change builds the reset into their D logic.
+
+10.2 Hold logic of the base slice
+---------------------------------
+
+The base slice carries the ECO revision's hold logic disabled
+(Blencathra-TXR Specification, sections 4.6 and 13). Its hold enable
+register ``u_pick.hold_enable_q`` resets to 0 and is never set, so the logic
+that depends on it does no work in the base. Those cells were counted by
+``scripts/fanout_cells.py`` on the synthesized slice netlist and on the
+routed base slice netlist of release 1.0 (the netlist of its sign-off run,
+as handed off), with the areas of the ASAP7 Liberty files, which equal the
+LEF cell sizes.
+
+The combinational fan-out of the enable, up to the next registers, is three
+cells of 0.34 um2 in both netlists (AND2, NOR2 and AO332). It ends at the
+enable's own D, at the D of ``hold_q`` and, in the routed netlist, at the
+scan input of the next flop of its chain, and its cells serve the hold
+alone. The hold reaches the pick only through ``hold_q``, so the enable was
+also held at 0, with ``scan_en`` at 0, and the constant carried through gates
+and registers. The counts of both measures are listed in the following
+table.
+
+======================================= ========================== ==========================
+Cells                                   Synthesized netlist        Routed netlist
+======================================= ========================== ==========================
+hold enable register                    1, 0.29 um2                1, 0.36 um2
+made constant, the fan-out included     14 (3 registers), 1.85 um2 19 (3 registers), 2.65 um2
+lose a used input                       134, 19.27 um2             134, 19.26 um2
+total                                   149, 21.42 um2 (0.64%)     154, 22.28 um2 (0.56%)
+======================================= ========================== ==========================
+
+The registers made constant are ``hold_q``, ``grant_held_q`` and
+``read_held_q``, and the other cells of that row are the gates that compute
+them and the inverters and buffers that drive their loads. The cells that lose an input
+include the 128 gates that form the pick's request vector, one per queue,
+which also pass the ready bits and the room flag of the base function. They
+are counted whole, although without the hold each would become a smaller
+gate rather than vanish, so the totals are an upper bound. The percentages
+are of the standard-cell area of each netlist (3,364 and 3,970 um2).
+
+11 Metal revision
+=================
+
+The metal revision changes only the top (Blencathra-TXR Specification,
+section 15). A refetch credit that finds its channel's count full is
+dropped and sets ``STATUS[2]``, and ``ID`` reads 0x5458_5202. The revision is
+made on the routed base top by rewiring its spare cells, so pins, outline,
+abstract, placement and clock trees are those of the base top. It is
+delivered as ``txr_top-metal`` with the base slices and as
+``txr_top-eco-metal`` with the ECO revision's slices, which both read the
+same ``ID``.
+
+``STATUS[2]`` records that a credit found the count full. It is not overrun
+protection for the fetcher. While refetches are outstanding, a surplus
+credit cannot be told from a due one and is counted, so the block may send
+one refetch more than the fetcher's receive buffer holds. The surplus shows
+only when the channel next goes idle, and never if the fetcher drops a
+refetch. The fetcher must detect an overflow of its own receive buffer.
+
+A credit returned in the first cycle after the core reset is surplus,
+because the block restarts with 8 credits per channel, and it sets
+``STATUS[2]``. The outcome of each request that meets a surplus credit is
+given in the Blencathra-TXR Interface, section 8.
+
+12 Not signed off
 =================
 
 Both revisions of both levels pass the sign-off command (SIGNOFF PASS, with
@@ -295,3 +405,6 @@ are known.
 * In the ECO revision a pair is formed only while a slice's output keeps
   up. Under sustained credit backpressure, as in the top testbench's
   workload, no grant is held (Blencathra-TXR Specification, section 13.2).
+* The runs of this section are those of release 1.0, laid out without spare
+  cells. The spare islands and the metal revision of release 1.1 are not
+  covered by them.

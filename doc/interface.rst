@@ -131,9 +131,10 @@ The register map is listed in the following table.
 ======= ==================== ====== ========================================================
 Offset  Name                 Access Fields
 ======= ==================== ====== ========================================================
-0x000   ID                   RO     0x5458_5201
+0x000   ID                   RO     0x5458_5201, and 0x5458_5202 in the metal revision
 0x004   CONTROL              WO     [0] clear counters (write 1)
-0x008   STATUS               RW1C   [0] overflow, [1] unmapped
+0x008   STATUS               RW1C   [0] overflow, [1] unmapped, [2] credit error (metal
+                                    revision only, section 8)
 0x00C   MISS_COUNT           RO     accepted miss entries
 0x010   REFETCH_COUNT        RO     refetches on both channels
 0x014   RETRANSLATE_COUNT    RO     refetches with retranslate = 1
@@ -149,7 +150,8 @@ The counters are 32 bits, count in the core domain and wrap. They and the
 0.
 
 The ``STATUS`` flags are sticky. Writing 1 to a bit clears it, unless the same
-event sets it in the cycle of the clear.
+event sets it in the cycle of the clear. Bit 2 reads 0 in the base and ECO
+revisions.
 
 A write to ``RELEASE`` clears the waiting flag of the named queue when it
 reaches the slice, which recovers a queue whose completion was lost. It does
@@ -271,4 +273,60 @@ log to the paired queue in the same cycle   The new token leaves after both toke
                                             A log in the cycle of a queue's first grant does
                                             not make a one-token queue a pair, because the count
                                             before the log decides.
+=========================================== ====================================================
+
+8 Metal revision
+================
+
+The metal revision drops a refetch credit that the block cannot hold and
+records it in ``STATUS[2]`` (Blencathra-TXR Specification, section 15). It
+is delivered with the base slices and with the slices of the ECO revision.
+Ports, transfers, latencies and the rules of the sections above are
+unchanged, except that the ``ID`` register reads 0x5458_5202.
+
+8.1 Surplus credits
+-------------------
+
+The block holds 8 credits per channel after reset, and the fetcher returns
+one credit per refetch. A credit on ``refetchN_credit`` in cycle c is surplus
+when the block holds all 8 credits of its channel in cycle c+1, counting the
+credit of a refetch that is then on the pins in cycle c+2 as held. A surplus
+credit is dropped and sets ``STATUS[2]`` at the end of cycle c+2, so a read
+at the ``csr_clk`` edge that ends cycle c+3 or later returns 1. The flag is
+sticky, is cleared by writing 1 to bit 2 and is reset by ``core_rst_n`` only.
+
+``STATUS[2]`` records that a credit found the block's count full. It does not
+protect the fetcher's receive buffer. While refetches are outstanding, a
+surplus credit cannot be told from a due one and is counted, so the block
+may send one refetch more than the buffer has room for. The fetcher must
+detect an overflow of its own receive buffer.
+
+8.2 Requests that meet
+----------------------
+
+The outcome of each request that meets a surplus credit is listed in the
+following table. The surplus credit is on the pins in cycle c, and a
+``STATUS`` clear is written at the ``csr_clk`` edge that ends cycle k.
+
+=========================================== ====================================================
+Case                                        Outcome
+=========================================== ====================================================
+surplus credit and a refetch of its channel The credit is dropped, the channel holds 7 credits
+on the pins in cycle c+2                    after the refetch, and ``STATUS[2]`` is set. The same
+                                            holds on either channel.
+surplus credits on both channels in one     Both are dropped, each channel keeps its 8 credits
+cycle                                       less any refetch, and ``STATUS[2]`` is set once.
+surplus credit and a ``STATUS`` clear       With c = k−1 the flag stays set. With c = k it reads
+                                            0 in cycle k+2 only and is set again at the end of
+                                            that cycle.
+credit in the first cycle after the core    The block already holds 8 credits, so the credit is
+reset                                       dropped and sets the flag. Credits while the core
+                                            reset is asserted are ignored and never set it.
+``csr_rst_n`` alone during traffic          Credits are counted and dropped as before and
+                                            ``STATUS[2]`` keeps its value. A ``STATUS`` read after
+                                            the CSR reset returns it.
+surplus credit while refetches are          The credit is counted. The flag is set only when the
+outstanding                                 channel next goes idle, since the last due credit then
+                                            finds the count full, and never if the fetcher drops a
+                                            refetch.
 =========================================== ====================================================

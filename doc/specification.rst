@@ -378,6 +378,7 @@ The channel credit counter starts at ``REFETCH_CREDITS``. A credit on the pins
 in cycle c is held in the credit port register in cycle c+1 and increments the
 counter at the end of c+1. The counter never exceeds ``REFETCH_CREDITS``
 (assertion). Credits on the pins while the core reset is asserted are ignored.
+The metal revision drops a credit that finds the counter full (section 15).
 
 A pop in cycle r sends one credit back to the slice: credit register r+1,
 spine register r+2, slice ``out_credit`` pin r+2.
@@ -756,7 +757,260 @@ core reset in any cycle from n to n+4   ``hold``, the hold enable, the grant and
 CSR block reset                         None, because it does not reach the slices.
 ======================================= =======================================================
 
-14 Revision status
+14 Spare cells
+==============
+
+14.1 Island
+-----------
+
+Both levels carry spare cells for later metal changes. They stand in
+islands beside the units that such changes are expected to touch. Every
+island is the same set of 13 LVT cells (11 logic cells and two tie cells),
+covering 1.62 um2. The cells of one island are listed in the following
+table.
+
+=========== ==================== ================================= ===================
+Role        Cell                 Inputs                            Output
+=========== ==================== ================================= ===================
+flop0,      SDFHx1_ASAP7_75t_L   D tied low, SE on ``scan_en``, SI QN to the next flop
+flop1                            from the scan chain, CLK on the   of the scan chain
+                                 island's clock (section 14.4)
+nand2       NAND2x1_ASAP7_75t_L  tied high                         open
+nor2        NOR2x1_ASAP7_75t_L   tied low                          open
+and2        AND2x2_ASAP7_75t_L   tied high                         open
+or2         OR2x2_ASAP7_75t_L    tied low                          open
+inv0, inv1  INVx1_ASAP7_75t_L    tied low                          open
+buf         BUFx2_ASAP7_75t_L    tied low                          open
+aoi22       AOI22x1_ASAP7_75t_L  tied high                         open
+oai22       OAI22x1_ASAP7_75t_L  tied low                          open
+tiehi       TIEHIx1_ASAP7_75t_L                                    high tie net
+tielo       TIELOx1_ASAP7_75t_L                                    low tie net
+=========== ==================== ================================= ===================
+
+Every instance is named ``spare_<unit>_<n>_<role>``, where ``<unit>`` is the
+unit key of section 14.2, ``<n>`` numbers the islands of the unit from 0 and
+``<role>`` is the role of the table, for example ``spare_pick_0_flop0``. The
+tie nets are ``spare_<unit>_<n>_high`` and ``spare_<unit>_<n>_low``. Every
+gate input is tied through the tie cells of its own island, and every gate
+output is left without a net. The prefix ``spare_`` is used for no other
+instance.
+
+14.2 Count per unit
+-------------------
+
+The spare cells of a level are about 1% of its synthesized cells. In the
+slice they are weighted to the pick cluster and the queue table. A change of
+the size of the hold ECO made without its base provision, about 30 gates and
+2 flops, fits in four islands, and the pick cluster has one more. At the top,
+the islands beside the merger, the CSR block and the STATUS flags hold the
+metal revision of section 15, which needs three flops and about 60 to 70
+gates once mapped onto island cells, because the address decodes of ID and
+of the STATUS read and write must be rebuilt from the address registers. The
+other top islands are kept for the inbound paths.
+
+The islands of each unit are listed in the following table. The Unit column
+gives the unit key of the instance names.
+
+======= ======== =================================================================================== ======== =======
+Level   Unit     Instances                                                                           Clock    Islands
+======= ======== =================================================================================== ======== =======
+slice   pick     ``u_pick.*``                                                                        core_clk 5
+slice   table    ``u_queue_table.*``                                                                 core_clk 6
+slice   read     ``u_read_pipe.*``                                                                   core_clk 4
+slice   fifo     ``u_out_fifo.*``                                                                    core_clk 3
+top     merger   ``u_merger.g_channel*``                                                             core_clk 3
+top     csr      ``u_csr.*``                                                                         csr_clk  4
+top     status   ``u_counters.*``                                                                    core_clk 2
+top     miss     ``u_miss_port.*``, ``u_spine.a_log*``                                               core_clk 1
+top     cpl      ``u_spine.cpl_tag_q*``, ``u_spine.south_cpl*``, ``u_spine.a_fill*``                 core_clk 1
+top     inv      ``u_spine.inv_*``, ``u_spine.south_inv*``, ``u_spine.a_inv*``, ``u_spine.pop_inv*`` core_clk 1
+======= ======== =================================================================================== ======== =======
+
+The slice has 18 islands of 234 cells, 0.97% of its 24,041 synthesized
+cells, and the top 12 islands of 156 cells, 1.41% of its 11,095. The islands
+add 29.1 um2 of cells to each slice and 19.4 um2 to the top.
+
+The unit keys stand for the units listed in the following table.
+
+======== ================================================================
+Key      Unit
+======== ================================================================
+pick     pick cluster (ready, mask and grant registers with the arbiter)
+table    queue table update logic
+read     read stage
+fifo     output FIFO
+merger   merger and its channel credit counters
+csr      CSR block
+status   STATUS flags and event counters
+miss     miss port and the miss distribution in the spine
+cpl      completion distribution in the spine
+inv      invalidation distribution in the spine
+======== ================================================================
+
+14.3 Placement
+--------------
+
+The islands are placed after global placement, before detailed placement
+and the clock tree. The cells of each unit are found by the instance
+patterns of section 14.2 and split into as many groups as the unit has
+islands, along the longer side of their spread. Each island is fixed on the
+free legal sites nearest the centre of its group, so it stands among the
+cells it is meant to serve. In the slice no island lies inside the pick
+cluster's placement region, so the pick cluster's islands stand around its
+edge.
+
+The spare cells are counted apart from the synthesized cells, as taps and
+fill are. The starting utilization of section 9.1 (54%) is measured on the
+synthesized netlist without them, and both outlines stay as locked.
+
+14.4 Clock and scan
+-------------------
+
+A spare flop is clocked from an ungated leaf of its region's clock. In the
+CSR island that clock is ``csr_clk``, taken at the output of its gate
+``u_csr_clock_gate.u_icg``. Everywhere else it is the free-running
+``core_clk``, which the slice receives on its ``clk`` pin. A spare flop is
+never placed on a leaf behind a functional clock gate. Its clock pin is
+joined to the clock's net before the clock tree is built, so the tree
+builder takes it as a sink like any other register.
+
+The clock of a spare flop cannot be changed once the tree is frozen, so it
+must be right from the start. A ``csr_clk`` flop would miss one-cycle
+``core_clk`` pulses and the core reset, and a flop behind a functional gate
+would be clocked only while that bank is enabled. The floorplan check traces
+the clock of every spare flop on the placed layout of both levels back to
+the clock port, through buffers and inverters and through the ``csr_clk``
+gate only where the unit's clock is ``csr_clk``.
+
+Every spare flop is a scan flop with SE on ``scan_en``. It is stitched into
+the scan chain of its region after the nearest chain flop, whose QN then
+drives its SI, and its QN drives the SI that this flop drove before. Its D
+is tied low through the island's low tie net. A change that uses the flop
+moves D from the tie net to the new logic and adds a load on QN, so only
+its D and Q wiring changes and the chains keep their order and length. The
+spare flops add 36 flops to the four chains of each slice and 24 to the
+top's own flops of its chains. Like every register of the design the flops
+have no reset pin, so a change builds its reset into the D logic from the
+island's gates.
+
+15 Metal revision
+=================
+
+15.1 Change
+-----------
+
+The metal revision drops a refetch credit that finds its channel's counter
+full and records it in a new ``STATUS`` flag. Pins, outline, slices, clock
+trees and the latencies of section 4.1 are those of the base revision.
+
+A credit on the pins in cycle c is held in its channel's credit port
+register (``credit_port_q``) in cycle c+1. It is surplus when the channel's
+counter (``credit_q``) equals ``REFETCH_CREDITS`` = 8 in cycle c+1, whether
+or not a refetch is popped in that cycle. A surplus credit is dropped, so
+the counter's next value is count − pop + (credit and not full). A credit
+that finds the counter below 8 counts as in section 4.10. The surplus terms
+of both channels are ORed into the merger's credit error register, which
+sets the credit error flag, ``STATUS[2]``.
+
+The new logic reads registers only (the credit port registers, the counters,
+the two credit error registers, ``status_clear_q`` and the CSR address and
+handshake registers), so every new path starts at a register and has the
+whole cycle for the wires to and from the islands.
+
+The new registers are listed in the following table.
+
+============================== ======== ===== ==================================================
+Register                       Clock    Reset Value
+============================== ======== ===== ==================================================
+``u_merger.credit_error_q``    core_clk core  a surplus credit on either channel in the cycle
+                                              before
+``u_counters.credit_error_q``  core_clk core  ``STATUS[2]``, sticky
+``u_csr.status_clear_q[2]``    csr_clk  CSR   a write of ``STATUS`` with data bit 2 set
+============================== ======== ===== ==================================================
+
+``STATUS`` reads {29'b0, credit error, unmapped, overflow}, and ``ID`` reads
+0x5458_5202 (0x5458_5201 in the base and ECO revisions).
+
+15.2 Flag timing
+----------------
+
+The cycles of a surplus credit are listed in the following table.
+
+===== ==================================================================
+Cycle Event
+===== ==================================================================
+c     credit on ``refetchN_credit``
+c+1   credit port register holds it, the counter is at 8, the credit is
+      dropped
+c+2   merger ``credit_error_q`` high, ``STATUS[2]`` set at the end of
+      the cycle
+c+3   ``STATUS[2]`` high
+===== ==================================================================
+
+A ``STATUS`` read at the ``csr_clk`` edge that ends cycle c+3 or later
+returns the flag (section 6). The flag is sticky and is cleared by writing 1
+to ``STATUS`` bit 2, with the timing of the other ``STATUS`` clears: a write
+at the ``csr_clk`` edge that ends cycle k acts at the end of cycle k+1. If
+the merger's credit error register is high in cycle k+1, the flag stays
+set. The flag is reset by the core reset only. A CSR block reset alone
+leaves it and resets ``status_clear_q[2]``.
+
+15.3 Meaning
+------------
+
+``STATUS[2]`` records that a credit found its counter full. It is not
+overrun protection for the fetcher's receive buffer. While refetches are
+outstanding, a surplus credit cannot be told from a due one, so it is
+counted and the counter stands one above the fetcher's free entries. The
+surplus shows only when the channel next goes idle, when the last due credit
+finds the counter full, is dropped and sets the flag. If the fetcher drops a
+refetch before that, the missing credit makes up for the surplus and the
+flag is never set. The fetcher must detect an overflow of its own receive
+buffer.
+
+15.4 Requests that meet
+-----------------------
+
+The outcome of each request that meets a surplus credit is listed in the
+following table. A surplus credit is on the pins in cycle c, so that it is
+in the credit port register in cycle c+1.
+
+========================================= =======================================================
+Case                                      Outcome
+========================================= =======================================================
+counter at 8 and a refetch popped on the  The credit is dropped, the counter ends at 7 and
+same channel in cycle c+1                 ``STATUS[2]`` is set. The same holds on either channel.
+surplus credits on both channels in the   Both are dropped, both counters stay at 8 less any pop,
+same cycle                                and the one flag is set.
+``STATUS`` clear that acts at the end of  If the merger's ``credit_error_q`` is high in cycle k+1
+cycle k+1                                 (c = k−1) the flag stays set. If it is high in cycle k+2
+                                          (c = k) the flag is cleared and set again at the end
+                                          of k+2, so it is low in cycle k+2 only.
+credit in the first cycle after the core  The counter is reloaded to 8, so the credit is surplus,
+reset ends                                is dropped and sets the flag. Credits on the pins while
+                                          the core reset is asserted are ignored and never set it.
+CSR block reset alone during traffic      Counters, the credit drop and ``STATUS[2]`` keep working
+                                          and keep their values. ``status_clear_q[2]`` is reset
+                                          with the CSR block, and a ``STATUS`` read after the CSR
+                                          reset ends returns the flag.
+surplus credit while refetches are        The credit is counted. The flag is set only when the last
+outstanding                               due credit finds the counter full as the channel next
+                                          goes idle, and never if the fetcher drops a refetch
+                                          (section 15.3).
+========================================= =======================================================
+
+15.5 Construction and delivery
+------------------------------
+
+The RTL change is the patch in ``eco/metal``, applied to a copy of the RTL.
+The layout change is made by a script on the routed base top of release
+1.1, which carries the spare islands. It uses spare cells only and changes
+wires and vias only, so no cell is added or moved and the clock trees stay
+as built. The slices are
+not touched. The revision is delivered as ``txr_top-metal``, with the base
+slices, and as ``txr_top-eco-metal``, with the slices of the ECO revision.
+
+16 Revision status
 ==================
 
 The RTL of the base revision is frozen at commit 7ba7679, the last RTL change
@@ -766,5 +1020,6 @@ report, a review or a failing test, stated in its commit message. One such
 change followed: the top's own assertions start once their reset has been
 held for the depth of the reset pipeline (commit 7a25049), because they
 fired in runs from random register contents. It touches assertions only,
-and the synthesized netlist is unchanged. The ECO revision changes the RTL
-only through a patch applied to a copy.
+and the synthesized netlist is unchanged. The ECO revision and the metal
+revision change the RTL only through patches applied to a copy, and the
+spare cells of both levels are added in the layout, not in the RTL.
