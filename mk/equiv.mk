@@ -110,3 +110,26 @@ equiv-top-placed:
 	cp $(EQUIV_TOP_SYNTH_RUN)/job.yaml $(EQUIV_TOP_PLACED_RUN)/job.yaml
 	$(call equiv_run,$(EQUIV_TOP_PLACED_RUN))
 	@echo "equiv-top: PASS, $(notdir $(EQUIV_TOP_DATABASE)) of txr_top equals the RTL"
+
+# ----------------------------------------------------------------------------
+# Routed top of each top revision
+# ----------------------------------------------------------------------------
+# The sign-off command's equiv leaves csr_clk spare flops undecided
+# (signoff/pending), so these proofs of the routed netlists stand in.
+TOP_FLOW_RESULTS_ROOT := $(EQUIV_FLOW)/txr_top/results/asap7/txr_top
+METAL_EQUIV_SOURCES    = $(abspath $(sort $(wildcard build/metal/rtl/*.sv)))
+
+.PHONY: equiv-top-routed equiv-top-metal-routed
+
+equiv-top-routed:
+	$(MAKE) --no-print-directory equiv-top \
+	  EQUIV_TOP_DATABASE=$(TOP_FLOW_RESULTS_ROOT)/base/6_final.odb \
+	  EQUIV_TOP_PLACED_RUN=$(EQUIV_BUILD)/txr_top_routed
+
+equiv-top-metal-routed: metal-synth-top
+	$(MAKE) --no-print-directory equiv-top \
+	  EQUIV_SOURCES="$(METAL_EQUIV_SOURCES)" \
+	  EQUIV_TOP_SYNTH=$(CURDIR)/build/metal/flow/txr_top/synth \
+	  EQUIV_TOP_SYNTH_RUN=$(EQUIV_BUILD)/txr_top_metal_synth \
+	  EQUIV_TOP_DATABASE=$(TOP_FLOW_RESULTS_ROOT)/metal/6_final.odb \
+	  EQUIV_TOP_PLACED_RUN=$(EQUIV_BUILD)/txr_top_metal_routed

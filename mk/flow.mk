@@ -314,6 +314,21 @@ picture-top: gds-top
 	  openroad -exit flow/top_picture.tcl > $(FLOW_BUILD)/txr_top/picture/picture.log 2>&1
 	cp $(FLOW_BUILD)/txr_top/picture/txr_top.png doc/images/txr_top.png
 
+# Pictures of the routed slice and of the top's spine centre, around the
+# merger and the CSR block, with the spare islands highlighted
+.PHONY: picture-spares
+picture-spares: gds-top
+	mkdir -p $(FLOW_BUILD)/pictures doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(SLICE_RESULTS)/6_final.def \
+	  PICTURE_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef PICTURE_AREA= \
+	  PICTURE_FILE=$(FLOW_BUILD)/pictures/txr_slice_spares.png \
+	  openroad -gui -exit flow/spare_picture.tcl > $(FLOW_BUILD)/pictures/slice.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	  PICTURE_LEFS=$(SLICE_VIEWS)/txr_slice.lef PICTURE_AREA="150 80 300 205" \
+	  PICTURE_FILE=$(FLOW_BUILD)/pictures/txr_top_spares.png \
+	  openroad -gui -exit flow/spare_picture.tcl > $(FLOW_BUILD)/pictures/top.log 2>&1
+	cp $(FLOW_BUILD)/pictures/txr_slice_spares.png $(FLOW_BUILD)/pictures/txr_top_spares.png doc/images/
+
 # ----------------------------------------------------------------------------
 # Placement checks
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # signoff.mk  Every level to GDS, sign-off and the own checks
 # ============================================================================
 
-OWN_CHECKS := flat-timing ir-sum scan-shift check-reset-netlist check-slvt check-floorplan
+OWN_CHECKS := flat-timing ir-sum scan-shift check-reset-netlist check-slvt check-floorplan equiv-top-routed
 
 .PHONY: signoff own-checks
 
