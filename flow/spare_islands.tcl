@@ -326,6 +326,52 @@ foreach spare $spare_flops {
   if {!$placed} { error "spare islands: no chain link for [$spare getName]" }
 }
 
+# ----------------------------------------------------------------------------
+# Stitch report
+# ----------------------------------------------------------------------------
+# The chains are walked again from each scan_in port, up to scan_out or to a
+# block's scan input, and the stitch report is written anew with the spare
+# flops counted, so that the scan shift check holds the chains to it.
+# Port and hold buffers on a chain link are passed through.
+proc chain_successors_through_buffers {net depth} {
+  set next [chain_successor $net]
+  if {$depth == 0} { return $next }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend next {*}[chain_successors_through_buffers $output [expr {$depth - 1}]]
+    }
+  }
+  return $next
+}
+
+set stitch [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $stitch [format "%-6s %8s  %-40s %s" chain length first last]
+set chain 0
+while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  set net [$scan_in getNet]
+  set members {}
+  while 1 {
+    set next [chain_successors_through_buffers $net 16]
+    if {[llength $next] != 1} {
+      error "spare islands: chain $chain forks or stops at net [$net getName]"
+    }
+    set successor [lindex $next 0]
+    if {[string match *dbBTerm* $successor]} break
+    set inst [$successor getInst]
+    if {[[$inst getMaster] isBlock]} break
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  puts $stitch [format "%-6d %8d  %-40s %s" $chain [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+  incr chain
+}
+close $stitch
+
 global_connect
 close $report
 puts "spare islands: [llength $islands] islands, [expr {[llength $islands] * [llength $island_cells] / 2}] cells"
