@@ -17,6 +17,8 @@ help:
 -include mk/handoff.mk
 -include mk/eco.mk
 -include mk/eco_bench.mk
+-include mk/metal.mk
+-include mk/metal_flow.mk
 -include mk/assertions.mk
 -include mk/slice_bench.mk
 -include tools/slice_bench.mk

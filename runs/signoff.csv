@@ -1,18 +1,18 @@
 name,figure,value
 txr_slice,bench_log_rate_milli,1000
 txr_slice,bench_replay_rate_milli,1000
-txr_slice,cell_area_um2,3969.74
+txr_slice,cell_area_um2,3974.46
 txr_slice,core_area_um2,8298.62
 txr_slice,die_area_um2,8698.34
 txr_slice,excepted_endpoints,0
 txr_slice,exceptions,2
-txr_slice,hold_slack_ns,0.009486
+txr_slice,hold_slack_ns,0.008392
 txr_slice,period_ns,1
-txr_slice,power_mw,39.1612
-txr_slice,setup_slack_ns,0.05848
+txr_slice,power_mw,39.1134
+txr_slice,setup_slack_ns,0.066833
 txr_slice,synth_cells,24041
-txr_slice,timed_endpoints,20294
-txr_slice,wire_length_um,188201
+txr_slice,timed_endpoints,20366
+txr_slice,wire_length_um,186612
 txr_slice-eco,bench_hold_per_1000,270
 txr_slice-eco,bench_log_rate_milli,1000
 txr_slice-eco,bench_replay_rate_milli,1000

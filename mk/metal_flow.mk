@@ -1,0 +1,69 @@
+# ============================================================================
+# metal_flow.mk  Layout and sign-off of the metal revision
+# ============================================================================
+
+# The metal revision is the flow variant metal of the top. Its script
+# rewires spare cells of the routed base top and reroutes the touched nets,
+# and the flow's final report and GDS stages then write its database, DEF,
+# netlist, parasitics and GDS. The top of the hold-and-metal revision is the
+# metal top with the ECO slice's GDS merged in, as the ECO top is the base
+# top's.
+TOP_METAL_RESULTS     := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/metal
+TOP_METAL_REPORTS     := $(FLOW_BUILD)/txr_top/reports/asap7/txr_top/metal
+TOP_ECO_METAL_RESULTS := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/eco-metal
+TOP_METAL_FILES       := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+top_metal = $(call layout,txr_top,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_top/backend.mk FLOW_VARIANT=metal $(2))
+
+.PHONY: metal-top eco-metal-top signoff-top-metal signoff-top-eco-metal signoff-metal own-checks-metal
+
+# ----------------------------------------------------------------------------
+# Metal change of the routed top
+# ----------------------------------------------------------------------------
+metal-top:
+	+$(call locked,txr_top,$(TOP_METAL_RESULTS)/6_final.gds)
+
+$(FLOW_STAMPS)/metal-top: $(TOP_RESULTS)/6_final.odb flow/top_metal.tcl $(TOP_BACKEND) FORCE
+	+$(call record_stamp,$(TOP_METAL_RESULTS)/6_1_fill.odb)
+
+$(TOP_METAL_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/metal-top
+	rm -rf $(TOP_METAL_RESULTS) $(TOP_METAL_REPORTS) $(FLOW_BUILD)/txr_top/logs/asap7/txr_top/metal
+	mkdir -p $(TOP_METAL_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_METAL_RESULTS)/6_final.sdc
+	$(call top_metal,run,RUN_SCRIPT=$(CURDIR)/flow/top_metal.tcl RUN_LOG_NAME_STEM=top_metal \
+	  ECO_START_DATABASE=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc)
+
+$(FLOW_STAMPS)/metal-gds-top: $(TOP_METAL_RESULTS)/6_1_fill.odb flow/top_layer_rc.tcl scripts/gds_fixed_time.py FORCE
+	+$(call record_stamp,$(TOP_METAL_RESULTS)/6_final.gds,$(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds))
+
+$(TOP_METAL_RESULTS)/6_final.gds: $(FLOW_STAMPS)/metal-gds-top
+	$(call top_metal,do-6_report)
+	$(call top_metal,do-gds)
+	python3 scripts/gds_fixed_time.py $@
+
+# ----------------------------------------------------------------------------
+# Top of the hold-and-metal revision
+# ----------------------------------------------------------------------------
+eco-metal-top:
+	+$(call locked,txr_top,$(TOP_ECO_METAL_RESULTS)/6_final.gds)
+
+$(FLOW_STAMPS)/eco-metal-top: $(TOP_METAL_RESULTS)/6_final.gds $(SLICE_ECO_RESULTS)/6_final.gds \
+                              scripts/gds_fixed_time.py FORCE
+	+$(call record_stamp,$(TOP_ECO_METAL_RESULTS)/6_final.gds)
+
+$(TOP_ECO_METAL_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco-metal-top
+	rm -rf $(TOP_ECO_METAL_RESULTS) $(FLOW_BUILD)/txr_top/logs/asap7/txr_top/eco-metal
+	mkdir -p $(TOP_ECO_METAL_RESULTS) $(FLOW_BUILD)/txr_top/logs/asap7/txr_top/eco-metal
+	cp $(addprefix $(TOP_METAL_RESULTS)/,$(TOP_METAL_FILES)) $(TOP_ECO_METAL_RESULTS)/
+	$(call layout,txr_top,do-gds,DESIGN_CONFIG=$(CURDIR)/flow/txr_top/backend.mk FLOW_VARIANT=eco-metal \
+	  ADDITIONAL_GDS=$(SLICE_ECO_RESULTS)/6_final.gds GDS_ALLOW_EMPTY=fakeregfile.*)
+	python3 scripts/gds_fixed_time.py $@
+
+# ----------------------------------------------------------------------------
+# Sign-off of the metal revision
+# ----------------------------------------------------------------------------
+signoff-top-metal: metal-top metal-synth-top metal-sources
+	signoff run signoff/txr_top-metal.toml -j $(SIGNOFF_CORES) --record
+
+signoff-top-eco-metal: eco-metal-top metal-synth-top eco-metal-sources
+	signoff run signoff/txr_top-eco-metal.toml -j $(SIGNOFF_CORES) --record
