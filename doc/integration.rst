@@ -326,8 +326,7 @@ The base slice carries the ECO revision's hold logic disabled
 register ``u_pick.hold_enable_q`` resets to 0 and is never set, so the logic
 that depends on it does no work in the base. Those cells were counted by
 ``scripts/fanout_cells.py`` on the synthesized slice netlist and on the
-routed base slice netlist of release 1.0 (the netlist of its sign-off run,
-as handed off), with the areas of the ASAP7 Liberty files, which equal the
+routed base slice netlist of release 1.1, with its spare islands, with the areas of the ASAP7 Liberty files, which equal the
 LEF cell sizes.
 
 The combinational fan-out of the enable, up to the next registers, is three
@@ -343,9 +342,9 @@ table.
 Cells                                   Synthesized netlist        Routed netlist
 ======================================= ========================== ==========================
 hold enable register                    1, 0.29 um2                1, 0.36 um2
-made constant, the fan-out included     14 (3 registers), 1.85 um2 19 (3 registers), 2.65 um2
-lose a used input                       134, 19.27 um2             134, 19.26 um2
-total                                   149, 21.42 um2 (0.64%)     154, 22.28 um2 (0.56%)
+made constant, the fan-out included     14 (3 registers), 1.85 um2 21 (3 registers), 3.06 um2
+lose a used input                       134, 19.27 um2             135, 19.42 um2
+total                                   149, 21.42 um2 (0.64%)     157, 22.85 um2 (0.57%)
 ======================================= ========================== ==========================
 
 The registers made constant are ``hold_q``, ``grant_held_q`` and
@@ -355,7 +354,7 @@ include the 128 gates that form the pick's request vector, one per queue,
 which also pass the ready bits and the room flag of the base function. They
 are counted whole, although without the hold each would become a smaller
 gate rather than vanish, so the totals are an upper bound. The percentages
-are of the standard-cell area of each netlist (3,364 and 3,970 um2).
+are of the standard-cell area of each netlist (3,364 and 3,974 um2).
 
 11 Metal revision
 =================

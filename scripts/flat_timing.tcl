@@ -52,7 +52,7 @@ if {$step eq "level"} {
   # Utilization, fill and decap cells aside
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+  set areas [dict create cells 0.0 spares 0.0 taps 0.0 macros 0.0]
   set physical {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -65,16 +65,19 @@ if {$step eq "level"} {
       lappend physical $inst
     } elseif {[regexp {^(FILLER|DECAP)} $name]} {
       lappend physical $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+      dict set areas spares [expr {[dict get $areas spares] + $area}]
     } else {
       dict set areas cells [expr {[dict get $areas cells] + $area}]
     }
   }
-  set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+  set used [expr {[dict get $areas cells] + [dict get $areas spares] + [dict get $areas taps] + [dict get $areas macros]}]
   set share [expr {100.0 * $used / $core_area}]
   set limit $::env(FLAT_UTILIZATION_MAX_PCT)
   judge [expr {$share <= $limit}] [format \
-    "utilization %s: %.1f%% of a %.0f um2 core (cells %.0f, taps %.0f, macros %.0f um2), limit %s%%" \
-    $level $share $core_area [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] $limit]
+    "utilization %s: %.1f%% of a %.0f um2 core (cells %.0f, spare cells %.1f, taps %.0f, macros %.0f um2), limit %s%%" \
+    $level $share $core_area [dict get $areas cells] [dict get $areas spares] [dict get $areas taps] \
+    [dict get $areas macros] $limit]
 
   # The netlist of the layout, without taps, which no library describes, or
   # fill, and with placement parasitics when no extraction exists yet.
@@ -151,17 +154,24 @@ foreach corner {slow fast} {
 }
 
 # Drivers without parasitics are tie cells and unloaded outputs. A larger
-# share means a file that does not fit its netlist.
-with_output_to_variable annotation report_parasitic_annotation
-puts -nonewline $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# share means a file that does not fit its netlist. The spare cells' outputs
+# are open by design, so they are counted apart.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> unannotated listed]} {
   judge 0 "flat $mode parasitics: the annotation report could not be read"
 } else {
+  set pins [regexp -all -inline {\S+} $listed]
+  if {[llength $pins] != $unannotated} {
+    judge 0 "flat $mode parasitics: $unannotated unannotated drivers counted, [llength $pins] listed"
+  }
+  set spare_pins [llength [lsearch -all -regexp $pins {(^|/)spare_[^/]*/[A-Z]+$}]]
+  set unannotated [expr {$unannotated - $spare_pins}]
   set nets [llength [get_nets -hierarchical *]]
   set share [expr {100.0 * $unannotated / max($nets, 1)}]
   set limit $::env(FLAT_UNANNOTATED_MAX_PCT)
   judge [expr {$share <= $limit}] [format \
-    "flat %s parasitics: %d of %d nets unannotated (%.2f%%), limit %s%%" $mode $unannotated $nets $share $limit]
+    "flat %s parasitics: %d of %d nets unannotated (%.2f%%), limit %s%%, and %d open spare outputs apart" \
+    $mode $unannotated $nets $share $limit $spare_pins]
 }
 
 # ----------------------------------------------------------------------------
