@@ -79,7 +79,7 @@ R-14  The ECO's hold condition needs the granted        high     A per-queue pai
       grant, so it arrives a cycle late or lengthens             registered as the hold source, with that path    revision, passed in
       the frozen loop.                                           timed in the base (Specification 4.6).           ``build/signoff/eco_function_slice`` and
                                                                                                                   ``eco_function_top``)
-R-15  (DR-11) A spare flop on the nearest clock leaf    high     Each spare flop is a sink of an ungated leaf of  floorplan check on the placed base of both
+R-15  A spare flop on the nearest clock leaf            high     Each spare flop is a sink of an ungated leaf of  floorplan check on the placed base of both
       can take the wrong or a gated clock. The                   its region's clock, ``csr_clk`` in the CSR       levels, and ``check-floorplan-fail`` on a spare
       STATUS[2] flop at the spine centre could sit on a          island and free-running ``core_clk`` elsewhere,  flop moved behind a functional gate
       ``csr_clk`` leaf, where it misses one-cycle                listed per unit in the spare table               (``tests/cases/spare_gated_clock.tcl``)
@@ -87,12 +87,12 @@ R-15  (DR-11) A spare flop on the nearest clock leaf    high     Each spare flop
       a functional clock gate, where it is clocked only
       while that bank is enabled. Moving its clock pin
       later breaks the frozen clock tree.
-R-16  (DR-12) A surplus credit arrives in the cycle of  medium   Every credit that finds its counter at           directed tests of a surplus credit in the cycle
+R-16  A surplus credit arrives in the cycle of          medium   Every credit that finds its counter at           directed tests of a surplus credit in the cycle
       a refetch with the counter at 8, and the counter           ``REFETCH_CREDITS`` is dropped and sets          of a refetch on each channel (metal revision's
       stays at 8 (8 − 1 + 1). The fetcher has 7 free             STATUS[2], whatever the pop, and the new logic   benches, tests ``metal_*``)
       entries against a count of 8, and nothing is               reads registers only (Specification 15.1).
       flagged.
-R-17  (DR-13) STATUS[2] cannot protect the fetcher's    medium   STATUS[2] is specified to record a credit that   both outcomes as directed cases in the metal
+R-17  STATUS[2] cannot protect the fetcher's            medium   STATUS[2] is specified to record a credit that   both outcomes as directed cases in the metal
       buffer. While refetches are outstanding a surplus          found its counter full, not as overrun           revision's test patches
       credit looks like a due one and is counted. It             protection, and the fetcher must detect its own
       flags only when the channel next goes idle, or             overflow (Specification 15.3, Interface 8.1).
