@@ -133,3 +133,15 @@ equiv-top-metal-routed: metal-synth-top
 	  EQUIV_TOP_SYNTH_RUN=$(EQUIV_BUILD)/txr_top_metal_synth \
 	  EQUIV_TOP_DATABASE=$(TOP_FLOW_RESULTS_ROOT)/metal/6_final.odb \
 	  EQUIV_TOP_PLACED_RUN=$(EQUIV_BUILD)/txr_top_metal_routed
+
+# The metal top against the base RTL must end with a difference found, so
+# that the proof of the routed metal top is seen to fail on a bad input.
+.PHONY: equiv-top-metal-fail
+equiv-top-metal-fail:
+	if $(MAKE) --no-print-directory equiv-top \
+	     EQUIV_TOP_DATABASE=$(TOP_FLOW_RESULTS_ROOT)/metal/6_final.odb \
+	     EQUIV_TOP_PLACED_RUN=$(EQUIV_BUILD)/txr_top_metal_against_base; then \
+	  echo "equiv-top-metal-fail: the metal top passed against the base RTL"; exit 1; fi
+	$(call equiv_found_difference,$(EQUIV_BUILD)/txr_top_metal_against_base) \
+	  || { echo "equiv-top-metal-fail: the check failed, but without a difference"; exit 1; }
+	@echo "equiv-top-metal-fail: the check failed as it must"
