@@ -17,6 +17,7 @@ help:
 -include mk/handoff.mk
 -include mk/eco.mk
 -include mk/eco_bench.mk
+-include mk/metal_bench.mk
 -include mk/metal.mk
 -include mk/metal_flow.mk
 -include mk/assertions.mk

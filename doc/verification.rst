@@ -358,3 +358,171 @@ reset check on the ECO netlists. The mutant draws used the default seed
 only. The
 protocol models of the Blencathra-TXR Protocol Check do not model the hold, so
 no model check covers the ECO. No run of either level failed.
+
+8 Metal revision
+================
+
+8.1 Testbench
+-------------
+
+The metal revision is verified with the top testbench, patched by
+``eco/metal/tb/txr_top_tb.patch`` after the RTL patch. The same patch applies
+to the base testbench and, after the ECO patch, to the ECO revision's, so
+``make bench-top-metal`` and ``make bench-top-eco-metal`` run one set of
+metal tests on both (``designs/txr_top-metal.json`` and
+``designs/txr_top-eco-metal.json``). The slices do not change, so the slice
+testbench has no metal patch.
+
+In the patched testbench the reference model runs with its metal option. The
+model then drops a credit that finds its counter full, sets ``STATUS[2]``
+with the timing of the Blencathra-TXR Specification (section 15.2) and reads
+0x5458_5202 from ``ID``. The option is off in the base and ECO testbenches.
+Every output pin is compared with the model in every cycle, as in the base.
+
+The patch adds the parts listed in the following table.
+
+======================== =================================================================
+Part                     Use
+======================== =================================================================
+surplus credits          the fetcher puts an extra pulse on ``refetchN_credit`` in a cycle
+                         that a directed test names, and a due credit waits behind it
+dropped refetches        the fetcher takes a refetch without ever returning its credit
+credit error check       from the pins, both channel counters, the merger's error register
+                         and ``STATUS[2]`` are stepped one cycle behind, and the AXI4-Lite
+                         handshakes give the edge of every read and the cycle in which
+                         every ``STATUS`` clear acts. Every ``STATUS`` read of every run must
+                         return that flag with bits 31:3 at zero, every ``ID`` read must
+                         return 0x5458_5202, and no channel may pop while its counter is
+                         at zero
+counter probe            with the fetcher's credits withheld, ten tokens of one slice are
+                         offered to a channel, and exactly as many must leave as the
+                         counter is expected to hold
+======================== =================================================================
+
+The workload and random runs keep the sender rules of the base, so no credit
+in them is surplus. Their check of ``STATUS`` at the end therefore also shows
+that ordinary traffic never sets the flag.
+
+8.2 Runs
+--------
+
+The metal runs are listed in the following table, with the cycles from the
+logs of ``make bench-top-metal``, which are the same in the combined
+revision. Each run reads ``ID`` first, and every counter and ``STATUS`` at
+its end.
+
+=========================== ====== ===============================================================
+Run                         Cycles Content
+=========================== ====== ===============================================================
+test=metal_pop               1,031 on each channel, a surplus credit held one cycle before, in and
+                                   one cycle after the cycle of a pop from a full counter. The
+                                   probe then finds 7, 7 and 8 credits, and ``STATUS[2]`` is set at
+                                   once in the first two cases and by the refetch's own credit in
+                                   the third
+test=metal_both                745 surplus credits on both channels in one cycle, with no pop, a
+                                   pop on channel 1 and pops on both. Both counters keep 8 less
+                                   their pop, and one clear takes the single flag down
+test=metal_outstanding         735 on each channel, three refetches held and a surplus credit. No
+                                   flag after the surplus or after two of the three due credits,
+                                   the flag after the third. Then one of three refetches dropped
+                                   by the fetcher and a surplus credit, with no flag and a full
+                                   counter
+test=metal_clear             1,983 a ``STATUS`` clear with a credit error 0 to 12 cycles after
+                                   the write is posted and a read 0 to 3 cycles after it. The error
+                                   met the cycle before the clear 4 times, the clear's cycle 4
+                                   times and the cycle after 4 times, and 2 reads fell in the one
+                                   cycle in which the flag is low between the clear and the new
+                                   error
+test=metal_csr_reset           785 south row traffic through every CSR reset. A surplus credit
+                                   during the CSR block reset sets the flag, which a second CSR
+                                   reset keeps. A clear written 0 to 9 cycles before ``csr_rst_n``
+                                   falls acted 8 times and was lost 2 times, held at a reset edge
+test=metal_core_reset          798 the flag cleared by a core reset with credits on both pins in
+                                   every reset cycle. On each channel, a credit in the last reset
+                                   cycle is ignored and one in the first cycle after the reset is
+                                   dropped and sets the flag
+test=metal                   5,960 all six above in one run, the core reset last
+=========================== ====== ===============================================================
+
+The sign-off command accepts at most 12 runs of a bench, and the combined
+revision's bench already has 11, so both design descriptions run
+``test=metal`` alone. The six runs of its parts are used by the broken
+copies of section 8.4.
+
+A write held at a CSR reset edge is the only way that the reset of
+``status_clear_q[2]`` reaches a pin. The testbench's master drops its
+requests when ``csr_rst_n`` falls, and then no write can be held at the
+edge. In ``test=metal_csr_reset`` alone the master keeps its write up until
+the block is in reset.
+
+8.3 Results
+-----------
+
+Every run passes on the metal revision (11 runs) and on the combined
+revision (12 runs), with logs in ``build/metal/bench_top/runs`` and
+``build/eco-metal/bench_top/runs``. The runs taken over from the base and ECO
+revisions keep their cycles, and the figures are unchanged:
+``refetch_rate_milli`` 2,000, ``cpl_latency_cycles`` 12 and, in the combined
+revision, ``hold_per_1000`` 0. With the model option off, ``make bench-top``,
+``make bench-top-eco``, ``make bench-top-selftest`` and ``make bench-slice``
+pass as before. The bench self-tests also catch every planted fault on the
+metal testbench.
+
+The sign-off function checks of both revisions (``signoff run ... --only
+design,bench,coverage`` and ``--only mutants`` on ``signoff/txr_top-metal.toml``
+and ``signoff/txr_top-eco-metal.toml``) pass. The results are listed in the
+following table.
+
+================= ============== =============== ========= =========
+Revision          Lines          Branches        All       Control
+================= ============== =============== ========= =========
+txr_top-metal     100 % (549)    100 % (180)     30 of 30  19 of 20
+txr_top-eco-metal 100 % (549)    100 % (180)     30 of 30  19 of 20
+================= ============== =============== ========= =========
+
+The survivor in both draws is no. 93, the stuck side reset of slice 0's
+release register, which section 6.2 shows to be unobservable. No mutant of
+either default draw fell in the metal revision's new logic, which the broken
+copies of section 8.4 cover instead.
+
+8.4 Broken copies
+-----------------
+
+The metal tests were seen to fail on the base RTL and on copies of the metal
+revision's RTL with one deliberate bug each, kept as
+``tests/cases/txr_metal.*.patch``. ``make bench-top-metal-cases`` builds the
+metal testbench on each copy and runs the six parts of ``test=metal``. A case
+is caught when at least one run prints an error, and the target fails on any
+case that is not. The results are listed in the following table.
+
+===================== ============================================ ==================================
+Case                  Change                                       Runs that failed
+===================== ============================================ ==================================
+``base``              the base RTL of ``rtl/``                     all six
+``pop_keeps_credit``  a credit held in the cycle of a pop counts   metal_pop, metal_both
+                      with the counter at 8
+``flag_not_sticky``   ``STATUS[2]`` follows the merger's error     all six
+                      register
+``id_unchanged``      ``ID`` reads 0x5458_5201                     all six
+``clear_wins``        a clear of ``STATUS[2]`` wins over an error  metal_clear
+                      in its cycle
+``clear_not_reset``   ``status_clear_q[2]`` loads at a CSR reset   metal_csr_reset
+                      edge
+===================== ============================================ ==================================
+
+The first error of each failed run came from the comparison with the model.
+With the error limit raised, the testbench's own checks failed as well in
+every caught case: ``STATUS`` and ``ID`` reads against the bench's own flag,
+and in ``base`` and ``pop_keeps_credit`` also the counter probe, pops with no
+credit left and refetches into a full receive buffer.
+
+The case ``comment_only`` changes a comment only and is the bad input of the
+check. ``make bench-top-metal-cases METAL_CASE_NAMES=comment_only`` reports
+it as not caught and fails.
+
+8.5 What was not run
+--------------------
+
+The metal revision was not simulated at gate level, and its mutant draws
+used the default seed only. The protocol models of the Blencathra-TXR
+Protocol Check do not model the credit drop or ``STATUS[2]``.

@@ -110,7 +110,7 @@ package txr_model_pkg;
   // Command from the CSR block to the core domain
   typedef struct packed {
     bit                         clear;
-    bit [1:0]                   status_clear;
+    bit [2:0]                   status_clear;
     bit                         release_valid;
     bit [GLOBAL_QUEUE_BITS-1:0] release_queue;
   } command_t;
@@ -592,6 +592,7 @@ package txr_model_pkg;
     replay_t        refetch_entry   [CHANNELS];
     bit             credit_register [SLICES];
     bit             credit_spine    [SLICES];
+    bit             credit_error;
 
     // Counters, flags and commands in the core domain
     bit [31:0]                  miss_count;
@@ -600,7 +601,12 @@ package txr_model_pkg;
     bit [31:0]                  unmapped_count;
     bit                         status_overflow;
     bit                         status_unmapped;
+    bit                         status_credit_error;
     command_t                   command;
+
+    // Metal revision: a credit that finds its counter full is dropped and
+    // sets STATUS[2]
+    bit                         metal;
 
     // CSR block
     bit                         awready, wready, bvalid, arready, rvalid;
@@ -613,6 +619,7 @@ package txr_model_pkg;
 
     function new(int refetch_credits = REFETCH_CREDITS);
       credit_limit = refetch_credits;
+      metal        = 0;
       foreach (slices[s]) slices[s] = new();
 
       core_sync1        = 1;
@@ -636,6 +643,10 @@ package txr_model_pkg;
 
     function void set_eco(bit enable);
       foreach (slices[s]) slices[s].set_eco(enable);
+    endfunction
+
+    function void set_metal(bit enable);
+      metal = enable;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -698,8 +709,8 @@ package txr_model_pkg;
     function bit [31:0] register_value(bit [11:0] addr);
       slice_out_t selected;
       case (addr)
-        ADDR_ID:            return ID_VALUE;
-        ADDR_STATUS:        return {30'b0, status_unmapped, status_overflow};
+        ADDR_ID:            return metal ? 32'h5458_5202 : ID_VALUE;
+        ADDR_STATUS:        return {29'b0, status_credit_error, status_unmapped, status_overflow};
         ADDR_MISSES:        return miss_count;
         ADDR_REFETCHES:     return refetch_count;
         ADDR_RETRANSLATES:  return retranslate_count;
@@ -756,9 +767,11 @@ package txr_model_pkg;
       refetch_count     = '0;
       retranslate_count = '0;
       unmapped_count    = '0;
-      status_overflow   = 0;
-      status_unmapped   = 0;
-      command           = '0;
+      status_overflow     = 0;
+      status_unmapped     = 0;
+      status_credit_error = 0;
+      credit_error        = 0;
+      command             = '0;
     endfunction
 
     function void reset_csr();
@@ -784,7 +797,7 @@ package txr_model_pkg;
       command_t written = '0;
       case (addr)
         ADDR_CONTROL:       written.clear = data[0];
-        ADDR_STATUS:        written.status_clear = data[1:0];
+        ADDR_STATUS:        written.status_clear = {metal && data[2], data[1:0]};
         ADDR_INSPECT_QUEUE: inspect_queue = data[GLOBAL_QUEUE_BITS-1:0];
         ADDR_RELEASE: begin
           written.release_valid = 1;
@@ -875,6 +888,7 @@ package txr_model_pkg;
       entry_t  head_entry;
       bit      any_overflow;
       bit      popped [CHANNELS];
+      bit      surplus [CHANNELS];
       bit      credited [SLICES];
       int      refetched;
       int      retranslated;
@@ -940,7 +954,8 @@ package txr_model_pkg;
           end
         end
         refetch_valid[c]   = popped[c] && !core_pipe1;
-        channel_credits[c] = channel_credits[c] - int'(popped[c]) + int'(credit_port[c]);
+        surplus[c]         = metal && credit_port[c] && channel_credits[c] == credit_limit;
+        channel_credits[c] = channel_credits[c] - int'(popped[c]) + int'(credit_port[c] && !surplus[c]);
       end
       foreach (channel_credits[c])
         if (channel_credits[c] > credit_limit) $error("refetch channel %0d holds %0d credits", c, channel_credits[c]);
@@ -983,8 +998,10 @@ package txr_model_pkg;
         retranslate_count += 32'(retranslated);
         unmapped_count    += 32'(dropped);
       end
-      status_overflow = any_overflow || (status_overflow && !command.status_clear[0]);
-      status_unmapped = dropped || (status_unmapped && !command.status_clear[1]);
+      status_overflow     = any_overflow || (status_overflow && !command.status_clear[0]);
+      status_unmapped     = dropped || (status_unmapped && !command.status_clear[1]);
+      status_credit_error = credit_error || (status_credit_error && !command.status_clear[2]);
+      credit_error        = surplus[0] || surplus[1];
 
       // Inbound spine
       stage_b                = stage_a;
