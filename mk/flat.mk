@@ -43,8 +43,12 @@ flat_liberty = $(foreach flavour,LVT RVT SLVT, \
 # the latest database. Clocks are propagated once both levels have a tree.
 # The choice is made once and handed to each sub-make, because the flow may
 # move on while this runs.
+# The metal revisions pair a top variant with a slice of another name, so
+# each level may take a variant of its own.
 FLAT_VARIANT ?= base
-flat_results  = $(FLAT_FLOW)/$(1)/results/asap7/$(1)/$(FLAT_VARIANT)
+FLAT_VARIANT_txr_slice ?= $(FLAT_VARIANT)
+FLAT_VARIANT_txr_top   ?= $(FLAT_VARIANT)
+flat_results  = $(FLAT_FLOW)/$(1)/results/asap7/$(1)/$(FLAT_VARIANT_$(1))
 flat_out      = $(FLAT_SIGNOFF_DIR_$(1))
 flat_latest   = $(firstword $(wildcard $(addprefix $(call flat_results,$(1))/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 flat_choose   = $(strip \

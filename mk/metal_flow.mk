@@ -67,3 +67,50 @@ signoff-top-metal: metal-top metal-synth-top metal-sources
 
 signoff-top-eco-metal: eco-metal-top metal-synth-top eco-metal-sources
 	signoff run signoff/txr_top-eco-metal.toml -j $(SIGNOFF_CORES) --record
+
+# ----------------------------------------------------------------------------
+# Own checks of the metal revisions
+# ----------------------------------------------------------------------------
+# The checks of each revision run on its netlists, parasitics and sign-off
+# runs: the metal top with the base slice, and with the ECO slice.
+METAL_OWN_CHECKS := flat-timing ir-sum scan-shift check-reset-netlist check-slvt
+
+METAL_CHECK_VARIABLES := \
+  FLAT_VARIANT_txr_slice=base FLAT_VARIANT_txr_top=metal FLAT_BUILD=$(CURDIR)/build/flat-metal \
+  FLAT_SIGNOFF_DIR_txr_slice=$(CURDIR)/build/signoff/txr_slice \
+  FLAT_SIGNOFF_DIR_txr_top=$(CURDIR)/build/signoff/txr_top-metal \
+  SLICE_FLOW_RESULTS=$(SLICE_RESULTS) TOP_FLOW_RESULTS=$(TOP_METAL_RESULTS) \
+  SCAN_BUILD=$(CURDIR)/build/checks-metal/scan CHECKS_BUILD=$(CURDIR)/build/checks-metal \
+  CHECK_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(TOP_METAL_RESULTS)/6_final.v
+
+ECO_METAL_CHECK_VARIABLES := \
+  FLAT_VARIANT_txr_slice=eco FLAT_VARIANT_txr_top=eco-metal FLAT_BUILD=$(CURDIR)/build/flat-eco-metal \
+  FLAT_SIGNOFF_DIR_txr_slice=$(CURDIR)/build/signoff/txr_slice-eco \
+  FLAT_SIGNOFF_DIR_txr_top=$(CURDIR)/build/signoff/txr_top-eco-metal \
+  SLICE_FLOW_RESULTS=$(SLICE_ECO_RESULTS) TOP_FLOW_RESULTS=$(TOP_ECO_METAL_RESULTS) \
+  SCAN_BUILD=$(CURDIR)/build/checks-eco-metal/scan CHECKS_BUILD=$(CURDIR)/build/checks-eco-metal \
+  CHECK_SLICE_NETLIST=$(SLICE_ECO_RESULTS)/6_final.v CHECK_TOP_NETLIST=$(TOP_ECO_METAL_RESULTS)/6_final.v
+
+.PHONY: own-checks-eco-metal
+
+# $(call own_checks,LABEL,CHECKS,VARIABLES)
+define own_checks
+@failed=""; \
+for check in $(2); do \
+  if $(MAKE) --no-print-directory $$check $(3); then echo "own check $$check ($(1)): PASS"; \
+  else echo "own check $$check ($(1)): FAIL"; failed="$$failed $$check"; fi; \
+done; \
+if [ -n "$$failed" ]; then echo "own checks of the $(1) revision failed:$$failed"; exit 1; fi
+endef
+
+own-checks-metal:
+	$(call own_checks,metal,$(METAL_OWN_CHECKS) equiv-top-metal-routed,$(METAL_CHECK_VARIABLES))
+
+own-checks-eco-metal:
+	$(call own_checks,hold-and-metal,$(METAL_OWN_CHECKS),$(ECO_METAL_CHECK_VARIABLES))
+
+signoff-metal:
+	$(MAKE) --no-print-directory signoff-top-metal
+	$(MAKE) --no-print-directory own-checks-metal
+	$(MAKE) --no-print-directory signoff-top-eco-metal
+	$(MAKE) --no-print-directory own-checks-eco-metal

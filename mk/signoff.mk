@@ -9,7 +9,8 @@ OWN_CHECKS := flat-timing ir-sum scan-shift check-reset-netlist check-slvt check
 # Both revisions, the base first. In each the slice runs first, because the
 # top reads its views and GDS and its sign-off verdict. Every step runs even
 # when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco
+SIGNOFF_STEPS := signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco \
+                 signoff-top-metal own-checks-metal signoff-top-eco-metal own-checks-eco-metal
 
 signoff:
 	@failed=""; \
