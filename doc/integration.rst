@@ -264,18 +264,26 @@ first stage of each synchronizer, and ASAP7 scan flops have only an inverted
 output, so a chain may invert.
 
 Chain k runs from ``scan_in[k]`` through the top's own flops of chain k and
-then through slice k's four chains in series to ``scan_out[k]``. The chains
-are listed in the following table, from ``make scan-shift`` on the layouts
-of the signoff-2 runs, which shifted a pattern through every chain. Each
-slice's chains 0 to 3 hold 1,170, 1,171, 1,170 and 1,171 flops, and its
-chains 1 and 3 invert. The ECO revision keeps the base's chains.
+then through slice k's four chains in series to ``scan_out[k]``. Spare
+flops sit in the chains like every other flop. The chains are listed in the
+following table, from ``make scan-shift`` on the release 1.1 layouts, which
+shifted a pattern through every chain. Each slice's chains 0 to 3 hold
+1,174, 1,184, 1,187 and 1,173 flops (4, 13, 17 and 2 of them spare), and
+its chains 2 and 3 invert. The ECO and metal revisions keep the base's
+chains.
 
-========= ============ =========== =========
-Chains    Length       Top's own   Inverts
-========= ============ =========== =========
-0 to 3    5,167        485         yes
-4 to 7    5,166        484         no
-========= ============ =========== =========
+========= ============ ================== =========
+Chain     Length       Top flops (spare)  Inverts
+========= ============ ================== =========
+0         5,203        485 (0)            yes
+1         5,207        489 (4)            yes
+2         5,227        509 (24)           yes
+3         5,205        487 (2)            yes
+4         5,205        487 (3)            yes
+5         5,205        487 (3)            yes
+6         5,202        484 (0)            no
+7         5,202        484 (0)            no
+========= ============ ================== =========
 
 10 Spare cells
 ==============
@@ -293,22 +301,23 @@ of each level are listed in the following table.
 Level   Units, with islands                                        Islands Cells Area
 ======= ========================================================== ======= ===== ========
 slice   pick cluster 5, queue table 6, read stage 4, output FIFO 3 18      234   29.1 um2
-top     merger 3, CSR block 4, STATUS flags and counters 2, miss,  12      156   19.4 um2
-        completion and invalidation distribution 1 each
+top     merger's credit counters 3, AXI4-Lite slave 8, CSR read    18      234   29.1 um2
+        data and commands 3, STATUS flags 1, miss, completion
+        and invalidation distribution 1 each
 ======= ========================================================== ======= ===== ========
 
-With eight slices the block holds 156 islands of 2,028 cells. Each island
+With eight slices the block holds 162 islands of 2,106 cells. Each island
 is fixed among the cells of its unit, placed before the clock tree. Its
 instances are named ``spare_<unit>_<n>_<role>`` and its tie nets
 ``spare_<unit>_<n>_high`` and ``spare_<unit>_<n>_low``, with the unit keys
 and roles of the Specification, section 14.
 
-The spare flops of the CSR block's islands are clocked by ``csr_clk`` and
-all others by ``core_clk``, each from an ungated leaf of its clock tree and
+The spare flops of the CSR block's islands (units ``axil`` and ``csr``) are
+clocked by ``csr_clk`` and all others by ``core_clk``, each from an ungated leaf of its clock tree and
 never behind a functional clock gate. Every spare flop is in the scan chain
 of its region, with SE on ``scan_en`` and D tied low. The spare flops add 36
-flops to the chains of each slice and 24 to the top's own flops, so the
-chain lengths of section 9, which are those of release 1.0, grow by them.
+flops to the chains of each slice and 36 to the top's own flops, and the
+chain lengths of section 9 count them.
 
 Every gate input of an island is tied to the island's own tie net and every
 gate output is open. A metal change uses a gate by moving its inputs from

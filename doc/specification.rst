@@ -798,37 +798,55 @@ instance.
 14.2 Count per unit
 -------------------
 
-The spare cells of a level are about 1% of its synthesized cells. In the
-slice they are weighted to the pick cluster and the queue table. A change of
-the size of the hold ECO made without its base provision, about 30 gates and
-2 flops, fits in four islands, and the pick cluster has one more. At the top,
-the islands beside the merger, the CSR block and the STATUS flags hold the
-metal revision of section 15, which needs three flops and about 60 to 70
-gates once mapped onto island cells, because the address decodes of ID and
-of the STATUS read and write must be rebuilt from the address registers. The
-other top islands are kept for the inbound paths.
+The count of each unit follows from the changes its islands must serve,
+and the island's fixed mix of gates sets it as much as the number of gates
+does. In the slice the spare cells are about 1% of the synthesized cells,
+weighted to the pick cluster and the queue table. A change of the size of
+the hold ECO made without its base provision, about 30 gates and 2 flops,
+fits in four islands, and the pick cluster has one more.
+
+At the top the count comes from the metal revision of section 15, which
+needs three flops and 58 gates once mapped onto island cells: 17 of the
+NAND2 kind (a NAND2, or an AOI22 with one pair tied), 13 of the NOR2 kind,
+one OAI22, 10 AND2, 9 OR2, 7 inverters and a buffer. The address decodes of
+``ID`` and of the ``STATUS`` read and write are rebuilt from the AXI4-Lite
+address registers at the north edge and take 14 of the NAND gates there,
+two an island, so that unit has eight islands. The credit
+logic of each channel fills most of one island beside the merger's credit
+counters, and the read data, the STATUS flag and the clear take the
+islands in the spine. The miss, completion and invalidation islands are
+kept for the inbound paths. The top's islands are therefore 2.1% of its
+cells, twice the slice's share.
 
 The islands of each unit are listed in the following table. The Unit column
 gives the unit key of the instance names.
 
-======= ======== =================================================================================== ======== =======
-Level   Unit     Instances                                                                           Clock    Islands
-======= ======== =================================================================================== ======== =======
-slice   pick     ``u_pick.*``                                                                        core_clk 5
-slice   table    ``u_queue_table.*``                                                                 core_clk 6
-slice   read     ``u_read_pipe.*``                                                                   core_clk 4
-slice   fifo     ``u_out_fifo.*``                                                                    core_clk 3
-top     merger   ``u_merger.g_channel*``                                                             core_clk 3
-top     csr      ``u_csr.*``                                                                         csr_clk  4
-top     status   ``u_counters.*``                                                                    core_clk 2
-top     miss     ``u_miss_port.*``, ``u_spine.a_log*``                                               core_clk 1
-top     cpl      ``u_spine.cpl_tag_q*``, ``u_spine.south_cpl*``, ``u_spine.a_fill*``                 core_clk 1
-top     inv      ``u_spine.inv_*``, ``u_spine.south_inv*``, ``u_spine.a_inv*``, ``u_spine.pop_inv*`` core_clk 1
-======= ======== =================================================================================== ======== =======
+======= ======== ============================================================== ======== =======
+Level   Unit     Instances                                                      Clock    Islands
+======= ======== ============================================================== ======== =======
+slice   pick     ``u_pick.*``                                                   core_clk 5
+slice   table    ``u_queue_table.*``                                            core_clk 6
+slice   read     ``u_read_pipe.*``                                              core_clk 4
+slice   fifo     ``u_out_fifo.*``                                               core_clk 3
+top     merger   ``u_merger.g_channel*credit*``,                                core_clk 3
+                 ``u_merger.g_channel*last_q*``,
+                 ``u_merger.g_channel*valid_q*``
+top     axil     ``u_csr.write_*``, ``u_csr.read_address*``,                    csr_clk  8
+                 ``u_csr.*valid_q*``, ``u_csr.*ready_q*``
+top     csr      ``u_csr.rdata_q*``, ``u_csr.status_clear_q*``,                 csr_clk  3
+                 ``u_csr.inspect_queue_q*``, ``u_csr.release_*``,
+                 ``u_csr.clear_request_q*``
+top     status   ``u_counters.*``                                               core_clk 1
+top     miss     ``u_miss_port.*``, ``u_spine.a_log*``                          core_clk 1
+top     cpl      ``u_spine.cpl_tag_q*``, ``u_spine.south_cpl*``,                core_clk 1
+                 ``u_spine.a_fill*``
+top     inv      ``u_spine.inv_*``, ``u_spine.south_inv*``, ``u_spine.a_inv*``, core_clk 1
+                 ``u_spine.pop_inv*``
+======= ======== ============================================================== ======== =======
 
 The slice has 18 islands of 234 cells, 0.97% of its 24,041 synthesized
-cells, and the top 12 islands of 156 cells, 1.41% of its 11,095. The islands
-add 29.1 um2 of cells to each slice and 19.4 um2 to the top.
+cells, and the top 18 islands of 234 cells, 2.1% of its 11,275. The islands
+add 29.1 um2 of cells to each slice and to the top.
 
 The unit keys stand for the units listed in the following table.
 
@@ -839,8 +857,10 @@ pick     pick cluster (ready, mask and grant registers with the arbiter)
 table    queue table update logic
 read     read stage
 fifo     output FIFO
-merger   merger and its channel credit counters
-csr      CSR block
+merger   merger's channel credit counters and arbiters
+axil     AXI4-Lite slave of the CSR block: address, data and handshake
+         registers
+csr      CSR block: read data and command registers
 status   STATUS flags and event counters
 miss     miss port and the miss distribution in the spine
 cpl      completion distribution in the spine

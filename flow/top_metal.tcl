@@ -133,8 +133,7 @@ set new_registers {
 # ============================================================================
 # One spare gate a row. An output D:REGISTER drives that register's D pin,
 # and loads:REGISTER takes every load of its QN net but the chain's SI pin.
-# Rows are placed in order, each beside its loads, so a new net is read
-# only by rows above its driver.
+# Rows are listed with each new net read only by rows above its driver.
 set gates {
   # role             type   inputs                                                 output
 
@@ -156,12 +155,21 @@ set gates {
   ch1_top_bit        nor2   {ch1_low_set ch1_count_n3}                             ch1_eight_low
   ch1_low_bits       nand2  {ch1_count_n0 ch1_count_n1}                            ch1_low_set
 
-  # Read data, ID bits 1:0 as 2'b10 and STATUS bit 2
-  rdata_bit2         or2    {rdata_old2 read_status_flag}                          D:u_csr.rdata_q[2]
+  # Read data, ID bits 1:0 as 2'b10 and STATUS bit 2. The block reset and
+  # the core-domain flag join beside the read data registers, since their
+  # paths into csr_clk have one core_clk cycle. The reset passes a buffer
+  # and an inverter there, for hold: with a single gate it reached the read
+  # data 9 ps early at FF.
+  rdata_bit2         or2    {rdata_old2 read_status_kept}                          D:u_csr.rdata_q[2]
   rdata_bit0         and2   {rdata_old0 read_id_n}                                 D:u_csr.rdata_q[0]
-  rdata_bit1         or2    {rdata_old1 read_id}                                   D:u_csr.rdata_q[1]
-  read_status        and2   {read_go read_flag_set}                                read_status_flag
-  read_flag          nor2   {read_address_n3 credit_flag_n}                        read_flag_set
+  rdata_bit1         or2    {rdata_old1 read_id_kept}                              D:u_csr.rdata_q[1]
+  read_status_keep   and2   {read_status read_flag_kept}                           read_status_kept
+  read_id_keep       nor2   {read_id_n block_reset}                                read_id_kept
+  read_flag          nor2   {credit_flag_n block_reset}                            read_flag_kept
+  block_reset        inv    {block_reset_late}                                     block_reset
+  block_reset_delay  buf    {block_reset_n}                                        block_reset_late
+  read_status        and2   {read_go read_address_3}                               read_status
+  read_address_bit3  inv    {read_address_n3}                                      read_address_3
   read_id_n          inv    {read_id}                                              read_id_n
   read_id            and2   {read_go read_address_n3}                              read_id
 
@@ -175,7 +183,7 @@ set gates {
   # Read firing at 0x000 or 0x008
   read_go            nor2   {read_address_miss read_wait}                          read_go
   read_wait          or2    {read_high_miss read_blocked}                          read_wait
-  read_ready         nand2  {rvalid_n block_reset_n}                               read_blocked
+  read_ready         inv    {rvalid_n}                                             read_blocked
   read_high          or2    {read_set911 read_held_n}                              read_high_miss
   read_bits911       nand2  {read_zero910 read_address_n11}                        read_set911
   read_bits910       and2   {read_address_n9 read_address_n10}                     read_zero910
@@ -208,7 +216,7 @@ set gates {
 
 # Gates come from the islands of the units changed. The miss, completion
 # and invalidation islands stay in reserve for the inbound paths.
-set gate_units {merger csr status}
+set gate_units {merger axil csr status}
 
 # Cells serving each type: role, input pins, pins left over and their tie.
 # An AOI22 with its B pair tied low is a NAND2, an OAI22 with its B pair
@@ -219,6 +227,7 @@ set servers {
   and2   {and2 {A B} {} {}}
   or2    {or2 {A B} {} {}}
   inv    {inv0 {A} {} {}           inv1 {A} {} {}}
+  buf    {buf {A} {} {}}
   aoi22  {aoi22 {A1 A2 B1 B2} {} {}}
   oai22  {oai22 {A1 A2 B1 B2} {} {}}
 }
@@ -398,23 +407,29 @@ proc signal_net {signal} {
   return [dict get $::nets $signal]
 }
 
+# Each signal has an anchor: a register read is at its register, and a
+# row's output at the centre of its inputs' anchors. A gate that drives
+# register pins is placed at their centre, and any other gate at its
+# anchor, so the logic stands by the registers it reads and each long wire
+# is a gate's output rather than a register's.
+set anchors $drivers
+foreach row [lreverse [lmap {role type inputs output} $gates { list $inputs $output }]] {
+  lassign $row inputs output
+  set points [lmap input $inputs { dict get $anchors $input }]
+  if {![string match *:* $output]} { dict set anchors $output [centroid $points $output] }
+}
+
 set readers [dict create]
 foreach {role type inputs output} $gates {
   # Anchor
-  set points {}
-  foreach input $inputs {
-    if {[dict exists $drivers $input]} { lappend points [dict get $drivers $input] }
-  }
   if {[dict exists $sinks $output]} {
     set loads [dict get $sinks $output]
     set net [odb::dbNet_create $block metal_$role]
     if {$net eq "NULL"} { error "top_metal: net metal_$role exists already" }
+    set points [lmap iterm $loads { centre [$iterm getInst] }]
   } else {
-    set loads [dict get $readers $output]
+    set points [lmap input $inputs { dict get $anchors $input }]
     set net [signal_net $output]
-  }
-  foreach iterm $loads {
-    lappend points [centre [$iterm getInst]]
   }
 
   set candidates {}

@@ -27,8 +27,17 @@ export CLOCK_SLICE_SLEW        = 40
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# The repair reads the functional constraints, where the AXI4-Lite inputs
+# are timed against csr_clk. In the shift mode they are timed against the
+# mean core_clk arrival at the port registers, which csr_clk's registers
+# trail by about 80 ps at FF, so the functional hold margin is 40 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 40
+
+# Slew is repaired on global-route estimates, before the hold buffers go in.
+# With the hold margin above, the scan enable's leaf nets came out 18 ps over
+# the 320 ps limit after extraction, so slew is repaired to 15% below it.
+export SLEW_MARGIN = 15
 
 # ----------------------------------------------------------------------------
 # Finish

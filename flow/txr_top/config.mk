@@ -68,12 +68,17 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_PROJECT)/flow/report_placement.tcl
 # Spare cells
 # ----------------------------------------------------------------------------
 # Islands by unit, as unit:islands:clock:instances (Specification, section
-# 14). The CSR island's flops are clocked by csr_clk, behind its gate.
+# 14). The merger's islands stand by its credit counters and arbiters, not
+# by the refetch output registers at the south edge. The CSR block is two
+# units: the AXI4-Lite slave's address and handshake registers at the north
+# edge, and the read data and command registers in the spine. Their
+# islands' flops are clocked by csr_clk, behind its gate.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_PROJECT)/flow/spare_islands.tcl
 export CSR_CLOCK_GATE        = u_csr_clock_gate.u_icg
-export SPARE_ISLANDS         = merger:3:core_clk:u_merger.g_channel* \
-                               csr:4:csr_clk:u_csr.* \
-                               status:2:core_clk:u_counters.* \
+export SPARE_ISLANDS         = merger:3:core_clk:u_merger.g_channel*credit*,u_merger.g_channel*last_q*,u_merger.g_channel*valid_q* \
+                               axil:8:csr_clk:u_csr.write_*,u_csr.read_address*,u_csr.*valid_q*,u_csr.*ready_q* \
+                               csr:3:csr_clk:u_csr.rdata_q*,u_csr.status_clear_q*,u_csr.inspect_queue_q*,u_csr.release_*,u_csr.clear_request_q* \
+                               status:1:core_clk:u_counters.* \
                                miss:1:core_clk:u_miss_port.*,u_spine.a_log* \
                                cpl:1:core_clk:u_spine.cpl_tag_q*,u_spine.south_cpl*,u_spine.a_fill* \
                                inv:1:core_clk:u_spine.inv_*,u_spine.south_inv*,u_spine.a_inv*,u_spine.pop_inv*
