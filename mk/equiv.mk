@@ -114,8 +114,9 @@ equiv-top-placed:
 # ----------------------------------------------------------------------------
 # Routed top of each top revision
 # ----------------------------------------------------------------------------
-# The sign-off command's equiv leaves csr_clk spare flops undecided
-# (signoff/pending), so these proofs of the routed netlists stand in.
+# Proofs of the routed netlists by the project's own equivalence run, beside
+# the sign-off command's equiv, which on one layout of the top left three
+# csr_clk spare flops undecided (runs/spare_cells_1.rst).
 TOP_FLOW_RESULTS_ROOT := $(EQUIV_FLOW)/txr_top/results/asap7/txr_top
 METAL_EQUIV_SOURCES    = $(abspath $(sort $(wildcard build/metal/rtl/*.sv)))
 
