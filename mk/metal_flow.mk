@@ -114,3 +114,29 @@ signoff-metal:
 	$(MAKE) --no-print-directory own-checks-metal
 	$(MAKE) --no-print-directory signoff-top-eco-metal
 	$(MAKE) --no-print-directory own-checks-eco-metal
+
+# ----------------------------------------------------------------------------
+# Changed paths
+# ----------------------------------------------------------------------------
+# Worst setup slack at SS and hold slack at FF at the registers whose next
+# state the metal revision changes, on the base top and on the metal top.
+# The new registers are the spare flops that the metal script uses; spare
+# flops without a path in either top are left out of the table.
+METAL_ENDPOINTS := u_merger.g_channel*credit_q* u_merger.g_channel*credit_nonzero_q* \
+                   u_csr.rdata_q?0??_DFF* u_csr.rdata_q?1??_DFF* u_csr.rdata_q?2??_DFF* u_csr.status_clear_q* \
+                   spare_merger_*_flop* spare_status_*_flop* spare_csr_*_flop*
+
+.PHONY: metal-paths
+metal-paths: metal-top
+	mkdir -p $(TOP_METAL_REPORTS)
+	for variant in base metal; do \
+	  $(call layout_script,txr_top,flow/endpoint_slack.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_top/backend.mk \
+	    FLOW_VARIANT=$$variant SLACK_SDC=$(CURDIR)/constraints/txr_top.func.sdc \
+	    'SLACK_ENDPOINTS=$(METAL_ENDPOINTS)' SLACK_REPORT=$(TOP_METAL_REPORTS)/changed_paths_$$variant.txt \
+	    RUN_LOG_NAME_STEM=endpoint_slack_$$variant) || exit 1; \
+	done
+	paste $(TOP_METAL_REPORTS)/changed_paths_base.txt $(TOP_METAL_REPORTS)/changed_paths_metal.txt \
+	  | awk 'NR == 1 { printf "%-46s %10s %10s   %10s %10s\n", "endpoint", "base SS", "base FF", "metal SS", "metal FF"; next } \
+	         $$2 != "-" || $$5 != "-" { printf "%-46s %10s %10s   %10s %10s\n", $$1, $$2, $$3, $$5, $$6 }' \
+	  > $(TOP_METAL_REPORTS)/changed_paths.txt
+	cat $(TOP_METAL_REPORTS)/changed_paths.txt
