@@ -29,6 +29,8 @@ step() {
 # Sign-off groups that need only the sources
 step signoff-slice-function signoff run signoff/txr_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_txr_slice
 step signoff-top-function   signoff run signoff/txr_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_txr_top
+step metal-sources          make metal-sources
+step signoff-metal-function signoff run signoff/txr_top-metal.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_txr_top_metal
 
 # Flow through global placement, equivalence and early checks
 step flow-slice             make ci-flow
