@@ -16,53 +16,53 @@ txr_slice,wire_length_um,186612
 txr_slice-eco,bench_hold_per_1000,270
 txr_slice-eco,bench_log_rate_milli,1000
 txr_slice-eco,bench_replay_rate_milli,1000
-txr_slice-eco,cell_area_um2,3969.78
+txr_slice-eco,cell_area_um2,3974.51
 txr_slice-eco,core_area_um2,8298.62
 txr_slice-eco,die_area_um2,8698.34
 txr_slice-eco,eco_instances,1
 txr_slice-eco,excepted_endpoints,0
 txr_slice-eco,exceptions,2
-txr_slice-eco,hold_slack_ns,0.009485
+txr_slice-eco,hold_slack_ns,0.008392
 txr_slice-eco,period_ns,1
-txr_slice-eco,power_mw,39.0626
-txr_slice-eco,setup_slack_ns,0.058477
+txr_slice-eco,power_mw,39.0151
+txr_slice-eco,setup_slack_ns,0.066833
 txr_slice-eco,synth_cells,23962
-txr_slice-eco,timed_endpoints,20294
-txr_slice-eco,wire_length_um,188203
+txr_slice-eco,timed_endpoints,20366
+txr_slice-eco,wire_length_um,186613
 txr_top,bench_busy_end_ns,5106
 txr_top,bench_busy_start_ns,4106
 txr_top,bench_cpl_latency_cycles,12
 txr_top,bench_cycles,6525
 txr_top,bench_refetch_rate_milli,2000
-txr_top,cell_area_um2,3071.61
+txr_top,cell_area_um2,3460.21
 txr_top,core_area_um2,90871
 txr_top,die_area_um2,92280.9
 txr_top,excepted_endpoints,24
 txr_top,exceptions,10
-txr_top,hold_slack_ns,0.010518
+txr_top,hold_slack_ns,0.024439
 txr_top,max_delays_ns,1
 txr_top,period_ns,1
-txr_top,power_mw,318.243
-txr_top,setup_slack_ns,0.111259
-txr_top,synth_cells,11095
-txr_top,timed_endpoints,17159
-txr_top,wire_length_um,196538
+txr_top,power_mw,318.037
+txr_top,setup_slack_ns,0.12568
+txr_top,synth_cells,11275
+txr_top,timed_endpoints,17231
+txr_top,wire_length_um,204107
 txr_top-eco,bench_busy_end_ns,5106
 txr_top-eco,bench_busy_start_ns,4106
 txr_top-eco,bench_cpl_latency_cycles,12
 txr_top-eco,bench_cycles,6525
 txr_top-eco,bench_hold_per_1000,0
 txr_top-eco,bench_refetch_rate_milli,2000
-txr_top-eco,cell_area_um2,3071.61
+txr_top-eco,cell_area_um2,3055.11
 txr_top-eco,core_area_um2,90871
 txr_top-eco,die_area_um2,92280.9
 txr_top-eco,excepted_endpoints,24
 txr_top-eco,exceptions,10
-txr_top-eco,hold_slack_ns,0.010518
+txr_top-eco,hold_slack_ns,0.006661
 txr_top-eco,max_delays_ns,1
 txr_top-eco,period_ns,1
-txr_top-eco,power_mw,317.454
-txr_top-eco,setup_slack_ns,0.111259
-txr_top-eco,synth_cells,11095
-txr_top-eco,timed_endpoints,17159
-txr_top-eco,wire_length_um,196538
+txr_top-eco,power_mw,317.172
+txr_top-eco,setup_slack_ns,0.123025
+txr_top-eco,synth_cells,11275
+txr_top-eco,timed_endpoints,17207
+txr_top-eco,wire_length_um,198034
