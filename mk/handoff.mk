@@ -93,18 +93,20 @@ $(TOP_ECO_VIEWS)/txr_top.lef: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/
 # The netlists and parasitics are those of the whole sign-off run of each
 # level, so a run must be complete, and the GDS of each level must be the one
 # that its run read. The slice views must be those that the top's run read.
-# $(call check_runs,REVISION,RUN_SUFFIX,SLICE_RESULTS,SLICE_VIEWS,TOP_RESULTS)
+# A metal revision pairs a top run with a slice run of another name, given
+# as TOP_SUFFIX.
+# $(call check_runs,REVISION,RUN_SUFFIX,SLICE_RESULTS,SLICE_VIEWS,TOP_RESULTS[,TOP_SUFFIX])
 define check_runs
-@for level in txr_slice txr_top; do \
-  run=$(HANDOFF_SIGNOFF)/$$level$(2); \
-  test -f $$run/report.json || { echo "handoff $(1): no sign-off run of $$level$(2) in $$run"; exit 1; }; \
+@for name in txr_slice$(2) txr_top$(or $(6),$(2)); do \
+  run=$(HANDOFF_SIGNOFF)/$$name; \
+  test -f $$run/report.json || { echo "handoff $(1): no sign-off run of $$name in $$run"; exit 1; }; \
   verdict=$$($(call signoff_verdict,$$run/report.json)) || exit 1; \
   test "$$verdict" != PARTIAL || { echo "handoff $(1): $$run is not a whole sign-off run"; exit 1; }; \
   $(call need,$$run/layout/final.v $(foreach corner,$(EXTRACTION_CORNERS),$$run/parasitics/$(corner).spef),handoff $(1) needs the whole run $$run); \
 done
 @set -- $(HANDOFF_SIGNOFF)/txr_slice$(2) $(3)/6_final.gds \
-       $(HANDOFF_SIGNOFF)/txr_top$(2) $(5)/6_final.gds \
-       $(foreach file,$(4)/txr_slice.lef $(call slice_libs,$(4)),$(HANDOFF_SIGNOFF)/txr_top$(2) $(file)); \
+       $(HANDOFF_SIGNOFF)/txr_top$(or $(6),$(2)) $(5)/6_final.gds \
+       $(foreach file,$(4)/txr_slice.lef $(call slice_libs,$(4)),$(HANDOFF_SIGNOFF)/txr_top$(or $(6),$(2)) $(file)); \
 while [ $$# -gt 0 ]; do \
   run=$$1; file=$$2; shift 2; \
   test -f $$file || { echo "handoff $(1): $$file is missing"; exit 1; }; \
@@ -121,7 +123,7 @@ endef
 # A revision is written into a folder of its own and renamed once complete,
 # so a failed hand-off leaves no folder that looks whole. Each file's source
 # is kept for the manifest.
-# $(call write_handoff,REVISION,RUN_SUFFIX,SLICE_RESULTS,SLICE_VIEWS,TOP_RESULTS,TOP_VIEWS)
+# $(call write_handoff,REVISION,RUN_SUFFIX,SLICE_RESULTS,SLICE_VIEWS,TOP_RESULTS,TOP_VIEWS[,TOP_SUFFIX])
 define write_handoff
 rm -rf $(HANDOFF)/$(1) $(HANDOFF)/$(1).partial
 mkdir -p $(addprefix $(HANDOFF)/$(1).partial/,gds lef lib netlist spef sdc)
@@ -136,7 +138,7 @@ for corner in $(VIEW_CORNERS); do \
   deliver $(6)/txr_top_$$corner.lib lib/txr_top_$$corner.lib; \
 done; \
 for level in txr_slice txr_top; do \
-  run=$(HANDOFF_SIGNOFF)/$$level$(2); \
+  run=$(HANDOFF_SIGNOFF)/$$level$$(test $$level = txr_top && echo '$(or $(7),$(2))' || echo '$(2)'); \
   deliver $$run/layout/final.v netlist/$$level.v; \
   for corner in $(EXTRACTION_CORNERS); do deliver $$run/parasitics/$$corner.spef spef/$$level.$$corner.spef; done; \
   for mode in $(HANDOFF_MODES); do deliver constraints/$$level.$$mode.sdc sdc/$$level.$$mode.sdc; done; \
@@ -147,9 +149,9 @@ done
   echo "Commit $$(git describe --always --dirty), written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
   echo; \
   echo "Sign-off runs of the netlists and parasitics"; \
-  for level in txr_slice txr_top; do \
-    run=$(HANDOFF_SIGNOFF)/$$level$(2); \
-    printf '%-14s %-32s SIGNOFF %-8s finished %s\n' $$level$(2) $$run \
+  for name in txr_slice$(2) txr_top$(or $(7),$(2)); do \
+    run=$(HANDOFF_SIGNOFF)/$$name; \
+    printf '%-18s %-36s SIGNOFF %-8s finished %s\n' $$name $$run \
       "$$($(call signoff_verdict,$$run/report.json))" "$$(date -u -r $$run/report.json '+%Y-%m-%d %H:%M UTC')"; \
   done; \
   echo "Each GDS is the one that its level's run read, and the slice views are those that the top's run read."; \
@@ -164,7 +166,7 @@ mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
 @echo "handoff $(1): $(HANDOFF)/$(1), manifest $(HANDOFF)/$(1)/manifest.txt"
 endef
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-metal handoff-eco-metal
 
 handoff-base:
 	$(call check_runs,base,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(TOP_RESULTS))
@@ -175,6 +177,43 @@ handoff-eco:
 	$(call check_runs,eco,-eco,$(SLICE_ECO_RESULTS),$(SLICE_ECO_VIEWS),$(TOP_ECO_RESULTS))
 	$(MAKE) --no-print-directory views-top-eco
 	$(call write_handoff,eco,-eco,$(SLICE_ECO_RESULTS),$(SLICE_ECO_VIEWS),$(TOP_ECO_RESULTS),$(TOP_ECO_VIEWS))
+
+# The metal tops are the metal database and parasitics, timed with the base
+# or the ECO slice's views.
+TOP_METAL_VIEWS     := $(FLOW_BUILD)/txr_top/views-metal
+TOP_ECO_METAL_VIEWS := $(FLOW_BUILD)/txr_top/views-eco-metal
+METAL_TOP_RESULTS     := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/metal
+ECO_METAL_TOP_RESULTS := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/eco-metal
+
+.PHONY: handoff-metal handoff-eco-metal views-top-metal views-top-eco-metal
+
+views-top-metal:
+	@$(call need,$(METAL_TOP_RESULTS)/6_final.odb $(METAL_TOP_RESULTS)/6_final.spef,make metal-top)
+	$(call locked,txr_top,$(TOP_METAL_VIEWS)/txr_top.lef)
+
+$(TOP_METAL_VIEWS)/txr_top.lef: $(METAL_TOP_RESULTS)/6_final.odb $(METAL_TOP_RESULTS)/6_final.spef \
+                                $(call slice_libs,$(SLICE_VIEWS)) constraints/txr_top.func.sdc flow/level_views.tcl
+	$(call top_views,$(TOP_METAL_VIEWS),metal,$(SLICE_VIEWS))
+	$(call check_slice_liberty,$(TOP_LOGS)/metal,$(SLICE_VIEWS)) || { rm -f $@; exit 1; }
+
+views-top-eco-metal:
+	@$(call need,$(ECO_METAL_TOP_RESULTS)/6_final.odb $(ECO_METAL_TOP_RESULTS)/6_final.spef,make eco-metal-top)
+	$(call locked,txr_top,$(TOP_ECO_METAL_VIEWS)/txr_top.lef)
+
+$(TOP_ECO_METAL_VIEWS)/txr_top.lef: $(ECO_METAL_TOP_RESULTS)/6_final.odb $(ECO_METAL_TOP_RESULTS)/6_final.spef \
+                                    $(call slice_libs,$(ECO_SLICE_VIEWS)) constraints/txr_top.func.sdc flow/level_views.tcl
+	$(call top_views,$(TOP_ECO_METAL_VIEWS),eco-metal,$(ECO_SLICE_VIEWS))
+	$(call check_slice_liberty,$(TOP_LOGS)/eco-metal,$(ECO_SLICE_VIEWS)) || { rm -f $@; exit 1; }
+
+handoff-metal:
+	$(call check_runs,metal,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(METAL_TOP_RESULTS),-metal)
+	$(MAKE) --no-print-directory views-top-metal
+	$(call write_handoff,metal,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(METAL_TOP_RESULTS),$(TOP_METAL_VIEWS),-metal)
+
+handoff-eco-metal:
+	$(call check_runs,eco-metal,-eco,$(SLICE_ECO_RESULTS),$(ECO_SLICE_VIEWS),$(ECO_METAL_TOP_RESULTS),-eco-metal)
+	$(MAKE) --no-print-directory views-top-eco-metal
+	$(call write_handoff,eco-metal,-eco,$(SLICE_ECO_RESULTS),$(ECO_SLICE_VIEWS),$(ECO_METAL_TOP_RESULTS),$(TOP_ECO_METAL_VIEWS),-eco-metal)
 
 # ----------------------------------------------------------------------------
 # Checks on bad inputs
