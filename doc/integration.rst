@@ -392,10 +392,11 @@ given in the Blencathra-TXR Interface, section 8.
 12 Not signed off
 =================
 
-Both revisions of both levels pass the sign-off command (SIGNOFF PASS, with
-the release bars), and the project's own checks pass (run release-1). The
-following items are outside what those runs judge, or are weaknesses that
-are known.
+Every level of the four revisions of release 1.1 passes the sign-off
+command, and the project's own checks pass (runs spare-1, spare-2 and
+metal-1). The release bars (``--release``) were run for release 1.0 only.
+The following items are outside what those runs judge, or are weaknesses
+that are known.
 
 * The ring macro's timing is typical only and it has no layout, so the
   figures that rest on it are estimates.
@@ -413,6 +414,8 @@ are known.
 * In the ECO revision a pair is formed only while a slice's output keeps
   up. Under sustained credit backpressure, as in the top testbench's
   workload, no grant is held (Blencathra-TXR Specification, section 13.2).
-* The runs of this section are those of release 1.0, laid out without spare
-  cells. The spare islands and the metal revision of release 1.1 are not
-  covered by them.
+* The flow repairs hold against the functional constraints only. The
+  shift mode's hold at the AXI4-Lite inputs is met through a 40 ps
+  functional hold margin at the top.
+* ``STATUS[2]`` is not overrun protection, and the fetcher must detect its
+  own receive-buffer overflow (section 11).

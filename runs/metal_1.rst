@@ -121,4 +121,19 @@ north edge.
 5 Sign-off
 ==========
 
-To be completed with the whole runs.
+``SIGNOFF PASS txr_top-metal: 30 passed; not applicable: antenna, rebuilt,
+faults, record``, with setup +51.1 ps at SS and hold +24.5 ps at FF, drop
+1.61% on VDD and 1.57% on VSS, power 318.0 mW, and the refetch rate and
+latency of the base (2,000 per 1,000 cycles, 12 cycles).
+
+{eco_metal}
+
+The own checks of both metal revisions pass on their netlists and sign-off
+runs: flat timing (+50.7 ps setup, +9.6 ps hold at FF, core_clk insertion
+506.8 ps, skew 54.3 ps, csr_clk 512.3 ps), the summed drop (1.94%), scan
+shift through all 12 chains, the four-state reset check, the SLVT share and,
+for the metal top, the own proof against the patched RTL.
+
+Before the final islands, a trial of this configuration on the first spare
+layout (``--only``, killed before it ended) showed the slew failures of
+section 3 and no others in the checks that had finished.

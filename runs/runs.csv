@@ -45,3 +45,9 @@ release-1,2026-12-21,txr_slice,sign-off,58.5,0.0,9.5,,0,3969.7,0a958e8,"clean ch
 release-1,2026-12-21,txr_top,sign-off,111.3,0.0,10.5,,0,3071.6,0a958e8,"clean checkout's make signoff: SIGNOFF PASS, 29 checks; drop 1.61% VDD, 1.57% VSS; flat +42.6/+9.6 ps, insertion 500.6 ps, skew 55.2 ps; release bars passed"
 release-1,2026-12-21,txr_slice-eco,sign-off,58.5,0.0,9.5,,0,3969.8,0a958e8,"clean checkout's make signoff: SIGNOFF PASS, 29 checks, 1 cell added; release bars passed"
 release-1,2026-12-21,txr_top-eco,sign-off,111.3,0.0,10.5,,0,3071.6,724dc6d,"clean checkout's make signoff-top-eco: SIGNOFF PASS, 30 checks, netlist and clock tree frozen; drop 1.61% VDD, 1.57% VSS; release bars passed"
+spare-1,2026-12-21,txr_slice,sign-off,66.8,0.0,8.4,,0,3974.5,13672d0,"18 spare islands (234 cells): SIGNOFF PASS, 28 checks; drop 0.33%; rebuilt byte for byte on f503e72"
+spare-1,2026-12-21,txr_slice-eco,sign-off,66.8,0.0,8.4,,0,3974.5,13672d0,"hold ECO script unchanged on the new base: SIGNOFF PASS, 29 checks, 1 cell added, 0 moved"
+spare-1,2026-12-21,txr_top,sign-off,123.0,0.0,6.7,,0,3055.1,13672d0,"12 spare islands: SIGNOFF OPEN, 28 checks, equiv left 3 csr_clk spare flops undecided; metal script then broke the slew limit on 76 pins"
+spare-2,2026-12-21,txr_top,route,,,-21.2,,,,de62213,"islands of de62213 with the earlier 10 ps hold margin: shift-mode hold at the AXI4-Lite inputs -21.2 ps at FF, 41 endpoints (--only slack)"
+spare-2,2026-12-21,txr_top,sign-off,125.7,0.0,24.4,,0,3460.2,de62213,"hold margin 40 ps, slew margin 15%: SIGNOFF PASS, 29 checks; drop 1.61% VDD, 1.57% VSS; flat +50.7/+9.6 ps, insertion 506.8 ps, skew 54.2 ps; summed drop 1.94%"
+spare-2,2026-12-21,txr_top-eco,sign-off,125.7,0.0,24.4,,0,3460.2,de62213,"SIGNOFF PASS, 30 checks; netlist and clock tree frozen"
