@@ -29,7 +29,9 @@ metal revision of the top, made by rewiring the top's spare cells (section
 ================
 
 ``make handoff`` writes the files of each revision into
-``build/handoff/base/`` and ``build/handoff/eco/``, together with a
+``build/handoff/base/``, ``build/handoff/eco/``, ``build/handoff/metal/``
+(the metal top with the base slices) and ``build/handoff/eco-metal/`` (the
+metal top with the ECO slices), together with a
 ``manifest.txt`` that gives the sha256 of every file, its source and the
 sign-off run that made each netlist and parasitics file. A revision is
 written only when the whole sign-off run of each of its levels exists, each
