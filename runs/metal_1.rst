@@ -126,7 +126,10 @@ faults, record``, with setup +51.1 ps at SS and hold +24.5 ps at FF, drop
 1.61% on VDD and 1.57% on VSS, power 318.0 mW, and the refetch rate and
 latency of the base (2,000 per 1,000 cycles, 12 cycles).
 
-{eco_metal}
+``SIGNOFF PASS txr_top-eco-metal: 30 passed; not applicable: antenna,
+rebuilt, faults, record``, on the same top with the ECO slices' GDS and
+views, with the same slack and drop, power 317.3 mW, and no grant held in
+the top workload (as in the ECO revision).
 
 The own checks of both metal revisions pass on their netlists and sign-off
 runs: flat timing (+50.7 ps setup, +9.6 ps hold at FF, core_clk insertion

@@ -51,3 +51,5 @@ spare-1,2026-12-21,txr_top,sign-off,123.0,0.0,6.7,,0,3055.1,13672d0,"12 spare is
 spare-2,2026-12-21,txr_top,route,,,-21.2,,,,de62213,"islands of de62213 with the earlier 10 ps hold margin: shift-mode hold at the AXI4-Lite inputs -21.2 ps at FF, 41 endpoints (--only slack)"
 spare-2,2026-12-21,txr_top,sign-off,125.7,0.0,24.4,,0,3460.2,de62213,"hold margin 40 ps, slew margin 15%: SIGNOFF PASS, 29 checks; drop 1.61% VDD, 1.57% VSS; flat +50.7/+9.6 ps, insertion 506.8 ps, skew 54.2 ps; summed drop 1.94%"
 spare-2,2026-12-21,txr_top-eco,sign-off,125.7,0.0,24.4,,0,3460.2,de62213,"SIGNOFF PASS, 30 checks; netlist and clock tree frozen"
+metal-1,2026-12-21,txr_top-metal,sign-off,51.1,0.0,24.5,,0,3460.2,de62213,"58 spare gates and 3 spare flops rewired: SIGNOFF PASS, 30 checks; 0 cells added, removed, moved or resized; 142 nets rerouted; own checks pass"
+metal-1,2026-12-21,txr_top-eco-metal,sign-off,51.1,0.0,24.5,,0,3460.2,de62213,"metal top with the ECO slices: SIGNOFF PASS, 30 checks; own checks pass"
