@@ -32,6 +32,10 @@ The runs are the ``plusargs`` entries of ``designs/txr_top.json`` and
 them in Verilator, as the sign-off command does. A run passes when its last
 line is ``BENCH PASS``, and each run has a cycle watchdog.
 
+The ECO and metal revisions run the same testbenches, patched by
+``eco/tb`` and ``eco/metal/tb`` (sections 7 and 8), with the reference
+model's options for those revisions.
+
 Every counterexample of the protocol models is driven by a run of these
 testbenches, as listed in the Blencathra-TXR Protocol Check (section 5.3).
 Each run prints the scenarios that it counts on lines beginning with
