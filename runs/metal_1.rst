@@ -21,7 +21,7 @@ check.
 
 ``flow/top_metal.tcl`` runs as the flow variant ``metal`` on the routed
 base top (``make metal-top``). It finds the registers that the change reads
-by name, 47 register outputs and the D nets of ``u_csr.rdata_q[2:0]``, and
+by name, 44 register outputs and the D nets of ``u_csr.rdata_q[2:0]``, and
 reads each register's value from its QN net, since the scan flops have no Q.
 Its gate table has 58 gates and three flops, each taken from the nearest
 free spare of its kind by prefix and distance. A gate that drives register
