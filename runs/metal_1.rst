@@ -98,21 +98,21 @@ The worst setup slack at SS and hold slack at FF at the changed registers
 are listed in the following table, in ps, from ``make metal-paths`` (the
 flow's extracted parasitics, without the sign-off derates).
 
-================================== ======= ======= ======= =======
+================================== ======= ======= ======== ========
 Endpoint (D pin)                   Base SS Base FF Metal SS Metal FF
-================================== ======= ======= ======= =======
-credit_q[3], channel 0             316.8   68.8    313.6   73.3
-credit_q[3], channel 1             273.0   70.3    266.2   75.6
-credit_nonzero_q, channel 0        287.3   72.7    284.1   77.3
-credit_nonzero_q, channel 1        245.1   78.2    238.4   84.9
-u_csr.rdata_q[0]                   259.8   44.6    223.7   59.8
-u_csr.rdata_q[1]                   218.3   46.6    187.0   37.0
-u_csr.rdata_q[2]                   137.3   95.6    37.7    79.6
-u_csr.status_clear_q[0]            607.5   80.3    595.1   85.1
-u_merger.credit_error_q (spare)    none    none    625.0   51.7
-u_counters.credit_error_q (spare)  none    none    527.1   54.5
-u_csr.status_clear_q[2] (spare)    none    none    562.5   87.4
-================================== ======= ======= ======= =======
+================================== ======= ======= ======== ========
+credit_q[3], channel 0             316.8   68.8    313.6    73.3
+credit_q[3], channel 1             273.0   70.3    266.2    75.6
+credit_nonzero_q, channel 0        287.3   72.7    284.1    77.3
+credit_nonzero_q, channel 1        245.1   78.2    238.4    84.9
+u_csr.rdata_q[0]                   259.8   44.6    223.7    59.8
+u_csr.rdata_q[1]                   218.3   46.6    187.0    37.0
+u_csr.rdata_q[2]                   137.3   95.6    37.7     79.6
+u_csr.status_clear_q[0]            607.5   80.3    595.1    85.1
+u_merger.credit_error_q (spare)    none    none    625.0    51.7
+u_counters.credit_error_q (spare)  none    none    527.1    54.5
+u_csr.status_clear_q[2] (spare)    none    none    562.5    87.4
+================================== ======= ======= ======== ========
 
 The credit counters, the 1 GHz loop of the change, lose at most 7 ps. The
 read data bit 2 is the closest, since its ``STATUS`` term comes from the
