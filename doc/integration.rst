@@ -396,7 +396,8 @@ given in the Blencathra-TXR Interface, section 8.
 
 Every level of the four revisions of release 1.1 passes the sign-off
 command, and the project's own checks pass (runs spare-1, spare-2 and
-metal-1). The release bars (``--release``) were run for release 1.0 only.
+metal-1). The release bars (``--release``) passed on txr_slice, txr_top and
+txr_top-metal (run release-1.1) and were not run on the other three.
 The following items are outside what those runs judge, or are weaknesses
 that are known.
 

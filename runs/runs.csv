@@ -53,3 +53,6 @@ spare-2,2026-12-21,txr_top,sign-off,125.7,0.0,24.4,,0,3460.2,de62213,"hold margi
 spare-2,2026-12-21,txr_top-eco,sign-off,125.7,0.0,24.4,,0,3460.2,de62213,"SIGNOFF PASS, 30 checks; netlist and clock tree frozen"
 metal-1,2026-12-21,txr_top-metal,sign-off,51.1,0.0,24.5,,0,3460.2,de62213,"58 spare gates and 3 spare flops rewired: SIGNOFF PASS, 30 checks; 0 cells added, removed, moved or resized; 142 nets rerouted; own checks pass"
 metal-1,2026-12-21,txr_top-eco-metal,sign-off,51.1,0.0,24.5,,0,3460.2,de62213,"metal top with the ECO slices: SIGNOFF PASS, 30 checks; own checks pass"
+release-1.1,2026-12-21,txr_slice,sign-off,66.8,0.0,8.4,,0,3974.5,661fa55,"--release: SIGNOFF PASS, 29 checks; clean checkout of f503e72 rebuilt every layout file of the four revisions byte for byte"
+release-1.1,2026-12-21,txr_top,sign-off,125.7,0.0,24.4,,0,3460.2,661fa55,"--release: SIGNOFF PASS, 30 checks"
+release-1.1,2026-12-21,txr_top-metal,sign-off,51.1,0.0,24.5,,0,3460.2,661fa55,"--release: SIGNOFF PASS, 31 checks"
