@@ -42,6 +42,10 @@ status   3            ``STATUS[2]`` with its clear in the command window
                       and ``u_counters.credit_error_q``
 ======== ============ =================================================
 
+The rows name the logic that each unit's islands serve. One gate crosses
+over: the OR2 that ends read data bit 2 is ``spare_merger_1_or2``, a cell
+of the merger's island 1, which the script chose for it (section 4).
+
 A spare gate input that the logic does not read stays on its island's tie
 net, and an AOI22 or OAI22 with one pair tied serves as a NAND2 or NOR2.
 The three flops keep their clocks and chain links and only change D and
@@ -95,8 +99,11 @@ EQUIVALENT against the patched RTL and, on purpose, NOT-EQUIVALENT against
 the base RTL (``make equiv-top-metal-fail``).
 
 The worst setup slack at SS and hold slack at FF at the changed registers
-are listed in the following table, in ps, from ``make metal-paths`` (the
-flow's extracted parasitics, without the sign-off derates).
+are listed in the following table, in ps. They come from ``make
+metal-paths``, which reads the router's extraction of the layout
+(``6_final.spef``) and the functional constraints with their 5% derates,
+as sign-off does. An earlier version of this record said the figures were
+taken without the sign-off derates, which was wrong (section 6).
 
 ================================== ======= ======= ======== ========
 Endpoint (D pin)                   Base SS Base FF Metal SS Metal FF
@@ -115,8 +122,12 @@ u_csr.status_clear_q[2] (spare)    none    none    562.5    87.4
 ================================== ======= ======= ======== ========
 
 The credit counters, the 1 GHz loop of the change, lose at most 7 ps. The
-read data bit 2 is the closest, since its ``STATUS`` term comes from the
-north edge.
+read data bit 2 is the closest. Its existing read multiplexer now reaches
+the register through the OR2 of the merger's island 1
+(``spare_merger_1_or2``), which stands about 44 um south of the register,
+so the path crosses that distance twice. The ``STATUS`` term enters the
+other input of the OR2 and keeps 635 ps of slack on the sign-off
+parasitics (section 6).
 
 5 Sign-off
 ==========
@@ -140,3 +151,115 @@ for the metal top, the own proof against the patched RTL.
 Before the final islands, a trial of this configuration on the first spare
 layout (``--only``, killed before it ended) showed the slew failures of
 section 3 and no others in the checks that had finished.
+
+6 Reconciliation with the sign-off figure
+=========================================
+
+The +37.7 ps of section 4 and the +51.1 ps of section 5 are the same path
+in the same mode and corner. The sign-off run of ``txr_top-metal`` names as
+its worst setup path in the functional mode at SS the read of
+``inspect_state[2]`` from ``g_slice[0].u_slice``, launched by core_clk,
+into ``u_csr.rdata_q[2]``, captured by csr_clk one core_clk cycle later.
+Its slack check (``build/signoff/txr_top-metal/report.json``) gives the
+following line.
+
+.. code-block:: text
+
+   setup/func/SS: 0.051093 ns (at least 0), g_slice[0].u_slice/inspect_state[2] to u_csr.rdata_q[2]$_DFFE_PP_/D
+
+``make metal-paths`` runs ``flow/endpoint_slack.tcl`` in the router with
+``constraints/txr_top.func.sdc``, the same file that sign-off reads in the
+functional mode. That file sets the early and late derates of 0.95 and 1.05
+on cell and net delays, so both figures carry the derates and the 30 ps
+setup uncertainty. The two figures differ in their parasitics only. The
+script reads ``6_final.spef``, which the router's extraction writes in the
+flow's final report stage. Sign-off extracts the exported layout again
+with the same rules file and reads its ``parasitics/SS.spef``.
+
+``make metal-paths`` was not run again, because it depends on ``make
+metal-top``, which can rebuild the metal layout, and it writes into the
+flow's report folder. Instead, the script was run by hand for the metal
+variant with the command of ``make metal-paths``, with the endpoint
+pattern ``u_csr.rdata_q?2??_DFF*`` and with its report, log and object
+folders in ``build/metal_recon``. The same path was then timed in plain
+``sta`` sessions on the routed metal top by
+``build/metal_recon/recon.tcl``, whose commands are given below with the
+file names written out. The constraints without derates are a copy of the
+functional constraints in ``build/metal_recon`` with the four
+``set_timing_derate`` lines removed.
+
+.. code-block:: text
+
+   sta -no_splash -no_init -threads 2 -exit recon.tcl
+
+   # recon.tcl
+   read_liberty ...   ;# the 17 SS libraries of build/signoff/txr_top-metal/timing/func/SS/sta.tcl
+   read_verilog build/signoff/txr_top-metal/layout/final.v
+   link_design txr_top
+   read_spef build/signoff/txr_top-metal/parasitics/SS.spef
+   # or: read_spef build/flow/txr_top/results/asap7/txr_top/metal/6_final.spef
+   set ::clock_tree_built 1
+   read_sdc constraints/txr_top.func.sdc
+   report_checks -path_delay max -to {u_csr.rdata_q\[2\]$_DFFE_PP_/D} -format full_clock_expanded
+   report_worst_slack -max
+
+The variable ``::clock_tree_built`` is set so that the port budgets of the
+constraints propagate the clocks, as in sign-off. The results are listed in
+the following table. Every run times the functional mode at SS. The
+``sta`` runs and the sign-off run name the same worst path, from
+``g_slice[0].u_slice`` to ``u_csr.rdata_q[2]``, and the script gives the
+worst slack at that endpoint.
+
+================================ ======== ==================== ======= ========
+Run                              Timer    Parasitics           Derates Slack ps
+================================ ======== ==================== ======= ========
+``make metal-paths`` (section 4) router   flow ``6_final``     5%      37.7
+``endpoint_slack.tcl`` by hand   router   flow ``6_final``     5%      37.7
+``endpoint_slack.tcl`` by hand   router   flow ``6_final``     none    111.3
+``sta``                          ``sta``  flow ``6_final``     5%      37.9
+``sta``                          ``sta``  sign-off ``SS``      5%      51.1
+``sta``                          ``sta``  sign-off ``SS``      none    124.3
+sign-off, ``txr_top-metal``      sign-off sign-off ``SS``      5%      51.1
+``sta``, ``txr_top-eco-metal``   ``sta``  sign-off ``SS``      5%      51.1
+================================ ======== ==================== ======= ========
+
+The two ``sta`` runs with the derates are split along the path in the
+following table, in ps. The flow's extraction loads the nets after the
+slice output more heavily (``_13745_/Y`` 7.00 fF against 6.52 fF,
+``rebuffer2667/Y`` 11.38 fF against 10.46 fF) and the clock trunk less
+(``clock_trunk_0/Y`` 13.88 fF against 15.85 fF). The data therefore
+arrives 4.6 ps later and is required 8.6 ps earlier, 13.2 ps in all.
+Arrival and required times count from the core_clk edge at 0 ps, so they
+hold the launch edge at 1000 ps and the capture edge at 2000 ps.
+
+======================================= ============= =========
+Part of the path                        Sign-off SPEF Flow SPEF
+======================================= ============= =========
+core_clk to ``g_slice[0].u_slice/clk``  293.85        283.75
+Slice clock to ``rdata_q[2]/D``         1059.13       1073.80
+Data arrival                            2352.98       2357.55
+csr_clk to ``rdata_q[2]/CLK``           438.22        430.57
+Clock reconvergence pessimism           20.04         19.55
+Library setup time                      24.19         24.67
+Data required                           2404.07       2395.45
+Slack                                   51.09         37.90
+======================================= ============= =========
+
+The remaining 0.2 ps between the router's timer and ``sta`` on the flow's
+parasitics was not traced further. It does not come from the libraries,
+since ``sta`` gives 37.90 ps with the stock sequential libraries that the
+flow reads as well as with the sign-off run's copies. The ``STATUS`` term
+of read data bit 2, timed through the B input of ``spare_merger_1_or2`` on
+the sign-off parasitics, starts at ``u_reset_control.block_reset_q`` and
+has 635.0 ps of slack.
+
+The ``txr_top-eco-metal`` revision has the same netlist and sign-off
+parasitics as the metal top (its ``SS.spef`` differs in the date line
+only) and reads the ECO slice's slow view. Its sign-off run names the same
+path at +51.1 ps, which ``sta`` reproduces with that run's own files, so
+the statement of section 5 holds. Section 4 quotes no figures of its own
+for this revision.
+
+The hold figures at FF of section 4 and the other endpoints of its table
+were not timed again. The logs and reports of this section are kept in
+``build/metal_recon`` and are not committed.
