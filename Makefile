@@ -31,3 +31,4 @@ help:
 -include mk/early.mk
 -include tools/flat.mk
 -include mk/flat.mk
+-include mk/hold_classes.mk

@@ -7,9 +7,9 @@
 # latency that the slice's timing view gives (min_ and max_clock_tree_path
 # of clk). Delay buffers go ahead of every branch whose registers are
 # clocked earlier on average than the latest branch's, one per round, until
-# all three agree at the slow corner. The committed constraints are then
-# read again, so that the port budgets count from the built tree, and
-# timing is repaired.
+# all three agree at the slow corner. The committed constraints of both
+# modes are then read again, so that the port budgets count from the built
+# tree, and timing is repaired.
 
 set ::clock_tree_built 1
 
@@ -171,8 +171,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Constraints on the built tree, and repair
 # ----------------------------------------------------------------------------
-read_sdc $::env(TOP_CONSTRAINTS)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] top_shift_mode.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
@@ -186,7 +185,8 @@ set branches [register_branches]
 set registers [concat {*}[dict values $branches]]
 set csr_registers [all_registers -clock csr_clk -edge_triggered -clock_pins]
 puts $report [format "%-6s %-28s %9s %9s %9s" corner group first mean last]
-foreach scene_name [lmap scene [sta::scenes] { $scene name }] {
+# Functional scenes only; the shift scenes share their tree.
+foreach scene_name $::env(CORNERS) {
   set inside [slice_latency $scene_name]
   set groups [list "top registers" $registers "slice clock pins" $slice_pins]
   set rows {}

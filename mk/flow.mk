@@ -23,7 +23,7 @@ TOP_LAYOUT  := flow/txr_top/config.mk flow/scan_swap.tcl flow/top_scan_stitch.tc
                flow/top_macros.tcl flow/top_pdn.tcl flow/top_pins.tcl flow/tapcell.tcl \
                flow/report_placement.tcl flow/spare_islands.tcl tools/flow.mk
 TOP_BACKEND := flow/txr_top/config.mk flow/txr_top/backend.mk flow/top_clock_tree.tcl \
-               flow/top_post_cts.tcl tools/flow.mk
+               flow/top_post_cts.tcl flow/top_shift_mode.tcl constraints/txr_top.shift.sdc tools/flow.mk
 
 # Other targets read these build folders while a run may rebuild them, so
 # every run of a level holds that level's lock, and make looks at its files

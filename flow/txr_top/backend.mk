@@ -18,6 +18,7 @@ export CTS_ARGS                = -keep_tree
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_PROJECT)/flow/top_post_cts.tcl
 export TOP_CONSTRAINTS         = $(FLOW_PROJECT)/constraints/txr_top.func.sdc
+export TOP_SHIFT_CONSTRAINTS   = $(FLOW_PROJECT)/constraints/txr_top.shift.sdc
 export CLOCK_TREE_MAX_SKEW     = 30
 export CLOCK_DELAY_CELL        = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 12
@@ -27,17 +28,14 @@ export CLOCK_SLICE_SLEW        = 40
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# The repair reads the functional constraints, where the AXI4-Lite inputs
-# are timed against csr_clk. In the shift mode they are timed against the
-# mean core_clk arrival at the port registers, which csr_clk's registers
-# trail by about 80 ps at FF, so the functional hold margin is 40 ps.
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 40
-
-# Slew is repaired on global-route estimates, before the hold buffers go in.
-# With the hold margin above, the scan enable's leaf nets came out 18 ps over
-# the 320 ps limit after extraction, so slew is repaired to 15% below it.
-export SLEW_MARGIN = 15
+# Repair after the tree and after global routing sees the shift mode beside
+# the functional one, so the hold margin is the functional mode's own. At
+# global route the repair read the long port paths of the refetch outputs
+# about 40 ps short of their sign-off slack and left them at +62 ps after
+# routing. It aims 80 ps higher to keep the setup slack of the last release.
+export SETUP_SLACK_MARGIN   = 80
+export HOLD_SLACK_MARGIN    = 10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_PROJECT)/flow/top_shift_mode.tcl
 
 # ----------------------------------------------------------------------------
 # Finish
