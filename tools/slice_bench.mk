@@ -33,11 +33,15 @@ slice_bench_run_verilator = $(1)/obj/txr_slice_tb $(2)
 # source list.
 define slice_bench_build_poppy
 mkdir -p $(1)
-printf '%s\n' -nospecify -timescale 1ns/1ps $(addprefix +define+,$(3)) \
+printf '%s\n' -nospecify -timescale 1ns/1ps --threads 4 $(addprefix +define+,$(3)) \
   -v $(SLICE_CELL_MODELS) $(2) > $(1)/sources.f
 endef
 
 slice_bench_run_poppy = poppy sim -f $(1)/sources.f --top txr_slice_tb $(2)
+
+# Simulator of the four-state runs of either bench, whose registers start
+# unknown
+FOUR_STATE_SIM ?= poppy
 
 slice_bench_build = $(call slice_bench_build_$(SLICE_SIM),$(1),$(2),$(3))
 slice_bench_run   = $(call slice_bench_run_$(SLICE_SIM),$(1),$(2))
