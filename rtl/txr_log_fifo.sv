@@ -163,11 +163,13 @@ module txr_log_fifo
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // An unknown reset counts as released, so that in a four-state run the
+  // count starts with the first known reset cycle.
   logic reset_seen;
 
   txr_reset_seen u_reset_seen (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_n !== 1'b0),
     .seen  (reset_seen)
   );
 
