@@ -155,10 +155,10 @@ ECO_CHECK_VARIABLES := \
 .PHONY: signoff-eco signoff-slice-eco signoff-top-eco own-checks-eco
 
 signoff-slice-eco: eco-slice eco-views-slice eco-synth-slice
-	signoff run signoff/txr_slice-eco.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/txr_slice-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-eco: eco-top
-	signoff run signoff/txr_top-eco.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/txr_top-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-eco:
 	$(MAKE) --no-print-directory signoff-slice-eco

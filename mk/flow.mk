@@ -205,8 +205,11 @@ $(SLICE_VIEWS)/txr_slice.lef: $(FLOW_STAMPS)/views-slice
 # one runs on a machine at a time.
 SIGNOFF_CORES ?= 8
 
+# A release run adds --release, so that one run also applies the release bars.
+SIGNOFF_FLAGS ?= --record
+
 signoff-slice: views-slice
-	signoff run signoff/txr_slice.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/txr_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -304,7 +307,7 @@ $(TOP_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-top
 # The bump feed points are written from the final DEF first.
 signoff-top: gds-top
 	python3 scripts/bump_sources.py $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final.def --toml signoff/txr_top.common.toml --bumps 36
-	signoff run signoff/txr_top.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/txr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Picture of the routed top, drawn by OpenROAD from the final DEF
 picture-top: gds-top

@@ -63,10 +63,10 @@ $(TOP_ECO_METAL_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco-metal-top
 # Sign-off of the metal revision
 # ----------------------------------------------------------------------------
 signoff-top-metal: metal-top metal-synth-top metal-sources
-	signoff run signoff/txr_top-metal.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/txr_top-metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-eco-metal: eco-metal-top metal-synth-top eco-metal-sources
-	signoff run signoff/txr_top-eco-metal.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/txr_top-eco-metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Own checks of the metal revisions
