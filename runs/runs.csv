@@ -56,3 +56,6 @@ metal-1,2026-12-21,txr_top-eco-metal,sign-off,51.1,0.0,24.5,,0,3460.2,de62213,"m
 release-1.1,2026-12-21,txr_slice,sign-off,66.8,0.0,8.4,,0,3974.5,661fa55,"--release: SIGNOFF PASS, 29 checks; clean checkout of f503e72 rebuilt every layout file of the four revisions byte for byte"
 release-1.1,2026-12-21,txr_top,sign-off,125.7,0.0,24.4,,0,3460.2,661fa55,"--release: SIGNOFF PASS, 30 checks"
 release-1.1,2026-12-21,txr_top-metal,sign-off,51.1,0.0,24.5,,0,3460.2,661fa55,"--release: SIGNOFF PASS, 31 checks"
+hold-mode-0,2026-12-22,txr_top,sign-off --only,62.5,0.0,10.1,,,,5b7dbbd,"flow of 6d2df77 with setup margin 0: refetch outputs at +62.5 ps; not committed"
+hold-mode-control,2026-12-22,txr_top,sign-off --only,119.3,0.0,4.4,,,,5b7dbbd,"control on the flow of 6d2df77: functional constraints only in repair, hold margin 10 ps: shift-mode hold +4.4 ps at axil_awaddr[7]; not committed"
+hold-mode-1,2026-12-22,txr_top,sign-off,142.6,0.0,10.7,,0,3097.0,6d2df77,"both modes in repair, setup margin 80 ps: 2,253 hold buffers, 21,005 placed cells; 28 passed, levels failed on the slice's stale record"
