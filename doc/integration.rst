@@ -40,21 +40,22 @@ that the top's run read.
 
 The files of one revision are listed in the following table.
 
-=============================== ===============================================================
-File                            Use
-=============================== ===============================================================
-``gds/txr_top.gds``             chip assembly, with the eight slices merged
-``gds/txr_slice.gds``           the slice alone
-``lef/txr_top.lef``             chip floorplan and routing, with pins, supply straps and
-                                obstructions
-``lef/txr_slice.lef``           flat analysis of the top with the slice as a block
-``lib/txr_top_<corner>.lib``    chip timing with the block as a black box, at ``slow`` (SS),
-                                ``typical`` (TT) and ``fast`` (FF)
-``lib/txr_slice_<corner>.lib``  timing of the top's netlist with the slices as blocks
-``netlist/<level>.v``           netlist of each level, from its sign-off run
-``spef/<level>.<corner>.spef``  parasitics of each level at SS, TT and FF, from its sign-off run
-``sdc/<level>.<mode>.sdc``      constraints of each level in the ``func`` and ``shift`` modes
-=============================== ===============================================================
+===================================== ================================================================
+File                                  Use
+===================================== ================================================================
+``gds/txr_top.gds``                   chip assembly, with the eight slices merged
+``gds/txr_slice.gds``                 the slice alone
+``lef/txr_top.lef``                   chip floorplan and routing, with pins, supply straps and
+                                      obstructions
+``lef/txr_slice.lef``                 flat analysis of the top with the slice as a block
+``lib/txr_top_<corner>.lib``          chip timing with the block as a black box, at ``slow`` (SS),
+                                      ``typical`` (TT) and ``fast`` (FF)
+``lib/txr_slice_<corner>.lib``        timing of the top's netlist with the slices as blocks
+``netlist/<level>.v``                 netlist of each level, from its sign-off run
+``spef/<level>.<corner>.spef``        parasitics of each level at SS, TT and FF, from its sign-off run
+``sdc/<level>.<mode>.<corner>.sdc``   constraints of each level in each mode and at each corner
+                                      (section 2.1)
+===================================== ================================================================
 
 Each Liberty view is written by a run of the layout tool with one corner
 loaded, because with several loaded the fast view takes the slow
@@ -63,13 +64,71 @@ port's driving cell. For flat timing, the top's netlist is linked with the
 slice's netlist, and each slice's parasitics are read under the path of its
 instance.
 
-The constraints read the sign-off command's SDC procedures, which place the
-port budgets at the mean clock arrival of the registers (section 6). They
-load only where those procedures are installed.
-
 The ring macro ``fakeregfile_128x64`` has no layout in the kit. It is an
 empty cell in both GDS files, and its timing view is typical only, derated
 by 10% either way in every mode.
+
+2.1 Constraints
+---------------
+
+A port budget is counted from the mean clock arrival at the level's
+registers (section 6). The repository's constraints ask the sign-off
+command's helper for that arrival, which exists only on a routed clock
+tree. The hand-off constraints hold it as numbers instead. ``make handoff``
+repeats the timing step of each level's sign-off run at every mode and
+corner, takes the arrival from it, and writes one SDC per mode and corner.
+The run must give every endpoint slack of the sign-off step again, or no
+file is written.
+
+The files of one level are listed in the following table. Each is read
+with the level's netlist and the parasitics of the same corner, and the
+top's with the slice view of that corner.
+
+======================================= =========== ========= ========================================
+File                                    Mode        Corner    Read with
+======================================= =========== ========= ========================================
+``sdc/<level>.func.slow.sdc``           ``func``    SS        ``spef/<level>.SS.spef``
+``sdc/<level>.func.typical.sdc``        ``func``    TT        ``spef/<level>.TT.spef``
+``sdc/<level>.func.fast.sdc``           ``func``    FF        ``spef/<level>.FF.spef``
+``sdc/<level>.shift.slow.sdc``          ``shift``   SS        ``spef/<level>.SS.spef``
+``sdc/<level>.shift.typical.sdc``       ``shift``   TT        ``spef/<level>.TT.spef``
+``sdc/<level>.shift.fast.sdc``          ``shift``   FF        ``spef/<level>.FF.spef``
+======================================= =========== ========= ========================================
+
+Every line of the repository's constraints is kept, except its banner and
+the helper's lines. Each clock's budget block names the register nearest its mean arrival and that
+register's early and late arrival at the corner. An input delay is its
+budget with the late arrival added for setup and the early arrival for
+hold, and an output delay is its budget with the same arrival taken off.
+A plain delay on ``csr_clk`` already counts that clock's source latency
+from ``core_clk``, so the delays on ``csr_clk`` leave it out. Each file
+ends with ``set_propagated_clock [all_clocks]`` and on-chip-variation
+analysis. The files source no other file and call no procedure, so any
+SDC reader takes them.
+
+The arrivals belong to the layout of the revision they were written for.
+A file must not be used with another revision's netlist, and none of them
+serves the Liberty views, which carry the block's port timing themselves.
+
+``make check-handoff-sdc`` reads each hand-off SDC of every revision in a
+plain session of OpenSTA with the hand-off netlist, parasitics and slice
+view, and fails unless every port's worst setup and hold slack equals that
+of the sign-off step within 1 ps. A port that is timed in one session and
+not in the other fails, as do a missing file and a line that the timer
+does not take. ``make check-handoff-sdc-fail`` shows the check failing on a
+file without the setup budget of the miss inputs and on three other bad
+inputs, and the generator refusing constraints that do not give the
+endpoint slacks of the sign-off step.
+
+The sign-off command times the kit's sequential cells from copies in which
+the clock gates' CLK to GCLK arcs carry no ``when`` condition, and the check
+reads run-time copies with the same edit, which make writes outside the
+repository. With the kit's copies OpenSTA disables that arc
+wherever the shift mode holds both enables of a gate at 1. The clock then
+stops at the gate, and in the shift mode the ports whose registers lie
+behind it come out untimed or with other slacks than at sign-off. A chip
+team that times the shift mode in OpenSTA must remove those conditions as
+well.
 
 3 Revisions at the ports
 ========================
@@ -408,9 +467,9 @@ that are known.
 * The Liberty views leave out path exceptions with ``-to`` or ``-through``,
   so they can be tighter than the block. The sign-off command does not
   compare a level's Liberty with its layout.
-* The constraints time the port budgets against the clock tree with the
-  sign-off command's helper (``/opt/signoff/sdc.tcl``). A chip team without
-  that command must replace those lines with fixed input and output delays.
+* The hand-off constraints hold the clock arrivals of one layout as
+  numbers (section 2.1). They are checked against the sign-off timing of
+  that layout only.
 * No capture mode (``scan_mode`` 1, ``scan_en`` 0) is constrained or timed.
 * The sign-off DRC deck ran on a sample of windows, as it does on every die
   of this size.

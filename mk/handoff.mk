@@ -17,7 +17,7 @@ TOP_LOGS      := $(FLOW_BUILD)/txr_top/logs/asap7/txr_top
 ECO_SLICE_VIEWS := $(FLOW_BUILD)/txr_slice/views-eco
 ECO_TOP_RESULTS := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/eco
 
-.PHONY: handoff handoff-base handoff-eco handoff-fail views-top views-top-eco
+.PHONY: handoff handoff-base handoff-eco handoff-fail views-top views-top-eco check-handoff-sdc check-handoff-sdc-fail
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -118,6 +118,58 @@ done
 endef
 
 # ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+# The repository's constraints ask the sign-off command's helper for the
+# clock arrival at the port registers. flow/handoff_sdc.tcl repeats the
+# timing step of a sign-off run at one mode and corner, must find every
+# endpoint slack of that step again, and writes the constraints with the
+# arrival as numbers, together with the port slacks of the step. A run's
+# files serve every revision that delivers its level.
+HANDOFF_SDC             := $(HANDOFF)/constraints
+HANDOFF_CHECK           := $(HANDOFF)/check
+HANDOFF_JOBS            ?= 4
+HANDOFF_REVISIONS       := base eco metal eco-metal
+PORT_SLACK_TOLERANCE_PS := 1
+
+HANDOFF_RUNS_base      := txr_slice txr_top
+HANDOFF_RUNS_eco       := txr_slice-eco txr_top-eco
+HANDOFF_RUNS_metal     := txr_slice txr_top-metal
+HANDOFF_RUNS_eco-metal := txr_slice-eco txr_top-eco-metal
+HANDOFF_RUNS           := $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_RUNS_$(revision))))
+
+run_level  = $(firstword $(subst -, ,$(1)))
+extraction = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+
+# $(call handoff_sdc_files,RUNS)
+handoff_sdc_files = $(foreach run,$(1),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                      $(HANDOFF_SDC)/$(run)/$(call run_level,$(run)).$(mode).$(corner).sdc)))
+
+# $(call handoff_sdc,RUNS) brings the files of the runs up to date
+handoff_sdc = $(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(call handoff_sdc_files,$(1))
+
+# $(call signoff_read,RUN,FILE) fails unless the run read FILE as it stands
+signoff_read = test "$$($(call signoff_input,$(HANDOFF_SIGNOFF)/$(1)/report.json,$(2)))" = "$$(sha256sum $(2) | cut -d' ' -f1)" \
+                 || { echo "handoff: the run $(1) read another $(2)"; exit 1; }
+
+# $(call handoff_sdc_rule,RUN,MODE,CORNER)
+define handoff_sdc_rule
+$(HANDOFF_SDC)/$(1)/$(call run_level,$(1)).$(2).$(3).sdc: $(HANDOFF_SIGNOFF)/$(1)/report.json \
+    constraints/$(call run_level,$(1)).$(2).sdc flow/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	@$$(call signoff_read,$(1),constraints/$(call run_level,$(1)).$(2).sdc)
+	@SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(call extraction,$(3)) \
+	  CONSTRAINTS=constraints/$(call run_level,$(1)).$(2).sdc HANDOFF_SDC=$$@ PORT_SLACKS=$$(basename $$@).ports \
+	  TOLERANCE_PS=$(PORT_SLACK_TOLERANCE_PS) \
+	  openroad -no_splash -no_init -threads 1 -exit flow/handoff_sdc.tcl > $$(basename $$@).log 2>&1 \
+	  || { grep -a '^handoff_sdc:' $$(basename $$@).log; echo "handoff: $$@ failed, see $$(basename $$@).log"; \
+	       rm -f $$@; exit 1; }
+	@grep -a 'endpoint slacks' $$(basename $$@).log | sed 's|^handoff_sdc:|$$@:|'
+endef
+$(foreach run,$(HANDOFF_RUNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call handoff_sdc_rule,$(run),$(mode),$(corner))))))
+
+# ----------------------------------------------------------------------------
 # Hand-off folders
 # ----------------------------------------------------------------------------
 # A revision is written into a folder of its own and renamed once complete,
@@ -141,7 +193,11 @@ for level in txr_slice txr_top; do \
   run=$(HANDOFF_SIGNOFF)/$$level$$(test $$level = txr_top && echo '$(or $(7),$(2))' || echo '$(2)'); \
   deliver $$run/layout/final.v netlist/$$level.v; \
   for corner in $(EXTRACTION_CORNERS); do deliver $$run/parasitics/$$corner.spef spef/$$level.$$corner.spef; done; \
-  for mode in $(HANDOFF_MODES); do deliver constraints/$$level.$$mode.sdc sdc/$$level.$$mode.sdc; done; \
+  for mode in $(HANDOFF_MODES); do \
+    for corner in $(VIEW_CORNERS); do \
+      deliver $(HANDOFF_SDC)/$${run##*/}/$$level.$$mode.$$corner.sdc sdc/$$level.$$mode.$$corner.sdc; \
+    done; \
+  done; \
 done
 @set -e; folder=$(HANDOFF)/$(1).partial; \
 { \
@@ -158,7 +214,7 @@ done
   echo; \
   echo "Files"; \
   while read file source; do \
-    printf '%s  %-26s %s\n' "$$(sha256sum $$folder/$$file | cut -d' ' -f1)" $$file $$source; \
+    printf '%s  %-32s %s\n' "$$(sha256sum $$folder/$$file | cut -d' ' -f1)" $$file $$source; \
   done < $$folder/sources; \
 } > $$folder/manifest.txt; \
 rm $$folder/sources
@@ -171,11 +227,13 @@ handoff: handoff-base handoff-eco handoff-metal handoff-eco-metal
 handoff-base:
 	$(call check_runs,base,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(TOP_RESULTS))
 	$(MAKE) --no-print-directory views-top
+	$(call handoff_sdc,$(HANDOFF_RUNS_base))
 	$(call write_handoff,base,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(TOP_RESULTS),$(TOP_VIEWS))
 
 handoff-eco:
 	$(call check_runs,eco,-eco,$(SLICE_ECO_RESULTS),$(SLICE_ECO_VIEWS),$(TOP_ECO_RESULTS))
 	$(MAKE) --no-print-directory views-top-eco
+	$(call handoff_sdc,$(HANDOFF_RUNS_eco))
 	$(call write_handoff,eco,-eco,$(SLICE_ECO_RESULTS),$(SLICE_ECO_VIEWS),$(TOP_ECO_RESULTS),$(TOP_ECO_VIEWS))
 
 # The metal tops are the metal database and parasitics, timed with the base
@@ -208,12 +266,132 @@ $(TOP_ECO_METAL_VIEWS)/txr_top.lef: $(ECO_METAL_TOP_RESULTS)/6_final.odb $(ECO_M
 handoff-metal:
 	$(call check_runs,metal,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(METAL_TOP_RESULTS),-metal)
 	$(MAKE) --no-print-directory views-top-metal
+	$(call handoff_sdc,$(HANDOFF_RUNS_metal))
 	$(call write_handoff,metal,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(METAL_TOP_RESULTS),$(TOP_METAL_VIEWS),-metal)
 
 handoff-eco-metal:
 	$(call check_runs,eco-metal,-eco,$(SLICE_ECO_RESULTS),$(ECO_SLICE_VIEWS),$(ECO_METAL_TOP_RESULTS),-eco-metal)
 	$(MAKE) --no-print-directory views-top-eco-metal
+	$(call handoff_sdc,$(HANDOFF_RUNS_eco-metal))
 	$(call write_handoff,eco-metal,-eco,$(SLICE_ECO_RESULTS),$(ECO_SLICE_VIEWS),$(ECO_METAL_TOP_RESULTS),$(TOP_ECO_METAL_VIEWS),-eco-metal)
+
+# ----------------------------------------------------------------------------
+# Check of the hand-off constraints
+# ----------------------------------------------------------------------------
+# Each hand-off SDC is read with the hand-off netlist, parasitics and slice
+# view in a plain session of the open timer, and its port slacks must equal
+# those of the sign-off step that it was made from. The sequential cell
+# libraries are run-time copies of the kit's whose clock-gate arcs from CLK
+# to GCLK carry no condition. With the kit's copies the timer stops the
+# clock at every clock gate that the shift mode holds open, where the
+# sign-off run times the registers behind it.
+HANDOFF_KIT     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+HANDOFF_LIBERTY := $(CURDIR)/build/handoff_liberty
+
+$(HANDOFF_LIBERTY)/%.lib: $(HANDOFF_KIT)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk '/^ *timing *\( *\)/ { timing = 1; gate = 0 } \
+	     timing && /timing_type *: *combinational/ { gate = 1 } \
+	     timing && gate && /^ *when *: *"\(ENA\) \+ \(!ENA \* SE\)";/ { next } \
+	     /^ *(internal_power|pin|cell) *\(/ { timing = 0; gate = 0 } { print }' $< > $@.new
+	mv $@.new $@
+
+HANDOFF_SEQ_LIBERTY := $(foreach flavour,LVT RVT SLVT,$(foreach corner,SS TT FF, \
+                         $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+# $(call handoff_cells,RUN,EXTRACTION_CORNER)
+handoff_cells = $(foreach flavour,LVT RVT SLVT, \
+                  $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_$(2)_nldm_211120.lib.gz \
+                  $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_$(2)_nldm_220122.lib.gz \
+                  $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_OA_$(flavour)_$(2)_nldm_211120.lib.gz \
+                  $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(2)_nldm_220123.lib \
+                  $(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)_$(2)_nldm_211120.lib.gz) \
+                $(HANDOFF_KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+# $(call check_liberty,FOLDER,LEVEL,CORNER,RUN) adds the hand-off slice view for the top
+check_liberty = $(strip $(call handoff_cells,$(4),$(call extraction,$(3))) $(if $(filter txr_top,$(2)),$(1)/lib/txr_slice_$(3).lib))
+
+# $(call check_handoff,LABEL,FOLDER,LEVEL,CORNER,RUN,SDC,REFERENCE,OUT)
+define check_handoff
+CHECK_LABEL=$(1) CHECK_DESIGN=$(3) CHECK_NETLIST=$(2)/netlist/$(3).v \
+  CHECK_SPEF=$(2)/spef/$(3).$(call extraction,$(4)).spef CHECK_SDC=$(6) CHECK_REFERENCE=$(7) \
+  CHECK_OUT=$(8).ports CHECK_TOLERANCE_PS=$(PORT_SLACK_TOLERANCE_PS) CHECK_LIBERTY="$(call check_liberty,$(2),$(3),$(4),$(5))" \
+  sta -no_splash -threads 1 -exit scripts/check_handoff_sdc.tcl > $(8).log 2>&1; \
+status=$$?; grep -a '^check_handoff_sdc' $(8).log; \
+grep -aq '^check_handoff_sdc .*: PASS' $(8).log && test $$status -eq 0 \
+  || { grep -aq '^check_handoff_sdc .*: FAIL' $(8).log \
+         || echo "check_handoff_sdc $(1): FAIL, the timer stopped with status $$status, see $(8).log"; exit 1; }
+endef
+
+# $(call check_handoff_rule,REVISION,RUN,LEVEL,MODE,CORNER)
+define check_handoff_rule
+HANDOFF_CHECKS += $(HANDOFF_CHECK)/$(1)/$(3).$(4).$(5).ports
+$(HANDOFF_CHECK)/$(1)/$(3).$(4).$(5).ports: $(HANDOFF_SEQ_LIBERTY)
+	@mkdir -p $$(@D)
+	@$$(call check_handoff,$(1)/$(3).$(4).$(5),$(HANDOFF)/$(1),$(3),$(5),$(2),$(HANDOFF)/$(1)/sdc/$(3).$(4).$(5).sdc,$(HANDOFF_SDC)/$(2)/$(3).$(4).$(5).ports,$$(basename $$@))
+endef
+HANDOFF_CHECKS :=
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach run,$(HANDOFF_RUNS_$(revision)),$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(VIEW_CORNERS),$(eval $(call check_handoff_rule,$(revision),$(run),$(call run_level,$(run)),$(mode),$(corner)))))))
+
+# Every check runs, and the count of those that passed comes last.
+check-handoff-sdc:
+	@rm -rf $(HANDOFF_CHECK)
+	@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) $(HANDOFF_CHECKS); status=$$?; \
+	passed=$$(cat /dev/null $(HANDOFF_CHECKS:.ports=.log) 2>/dev/null | grep -ac '^check_handoff_sdc .*: PASS'); \
+	echo "check-handoff-sdc: $$passed passed, $$(($(words $(HANDOFF_CHECKS)) - passed)) failed"; \
+	test $$status -eq 0 && test $$passed -eq $(words $(HANDOFF_CHECKS))
+
+# The check must fail on a hand-off SDC without the miss inputs' setup
+# budget, on one that names a port that does not exist, on the repository's
+# own constraints, which read the helper, and on a port slack file with one
+# line cut short. The generator must refuse the shift-mode constraints on the
+# functional timing step, whose endpoint slacks they do not give again.
+HANDOFF_FAIL_REVISION := base
+HANDOFF_FAIL_RUN      := txr_top
+HANDOFF_FAIL_NAME     := txr_top.func.slow
+HANDOFF_FAIL_CUT      := /^set_input_delay .* -max .*\$$miss_inputs$$/d
+HANDOFF_FAIL_BUDGET   := miss_data[0] (input, max): untimed here
+HANDOFF_FAIL_PORT     := read_sdc: Warning
+HANDOFF_FAIL_HELPER   := reads the sign-off command's helper
+HANDOFF_FAIL_LINE     := is not a port slack
+HANDOFF_FAIL_FOLDER   := $(HANDOFF_CHECK)-fail
+
+# $(call expect_failure,CASE,SDC,REFERENCE,MESSAGE)
+define expect_failure
+if ($(call check_handoff,$(1),$(HANDOFF)/$(HANDOFF_FAIL_REVISION),txr_top,slow,$(HANDOFF_FAIL_RUN),$(2),$(3),$(HANDOFF_FAIL_FOLDER)/$(1))); then \
+  echo "check-handoff-sdc-fail: the check passed the $(1) case"; exit 1; \
+fi; \
+grep -aqF "$(4)" $(HANDOFF_FAIL_FOLDER)/$(1).log \
+  || { echo "check-handoff-sdc-fail: the $(1) case failed, but not with \"$(4)\""; exit 1; }; \
+echo "check-handoff-sdc-fail: the $(1) case failed as it must"
+endef
+
+check-handoff-sdc-fail:
+	@rm -rf $(HANDOFF_FAIL_FOLDER)
+	@mkdir -p $(HANDOFF_FAIL_FOLDER)
+	@sdc=$(HANDOFF)/$(HANDOFF_FAIL_REVISION)/sdc/$(HANDOFF_FAIL_NAME).sdc; \
+	test -f $$sdc || { echo "check-handoff-sdc-fail: $$sdc is missing"; exit 1; }; \
+	sed '$(HANDOFF_FAIL_CUT)' $$sdc > $(HANDOFF_FAIL_FOLDER)/budget.sdc; \
+	test $$(($$(wc -l < $$sdc) - $$(wc -l < $(HANDOFF_FAIL_FOLDER)/budget.sdc))) -eq 1 \
+	  || { echo "check-handoff-sdc-fail: the edit of $$sdc took out other than one line"; exit 1; }; \
+	sed 's/get_ports {miss_valid /get_ports {miss_vallid /' $$sdc > $(HANDOFF_FAIL_FOLDER)/port.sdc; \
+	! cmp -s $$sdc $(HANDOFF_FAIL_FOLDER)/port.sdc || { echo "check-handoff-sdc-fail: the edit of $$sdc changed nothing"; exit 1; }
+	@sed '5s/\t[^\t]*$$//' $(HANDOFF_SDC)/$(HANDOFF_FAIL_RUN)/$(HANDOFF_FAIL_NAME).ports > $(HANDOFF_FAIL_FOLDER)/short_line.ports
+	@$(call expect_failure,budget,$(HANDOFF_FAIL_FOLDER)/budget.sdc,$(HANDOFF_SDC)/$(HANDOFF_FAIL_RUN)/$(HANDOFF_FAIL_NAME).ports,$(HANDOFF_FAIL_BUDGET))
+	@$(call expect_failure,port,$(HANDOFF_FAIL_FOLDER)/port.sdc,$(HANDOFF_SDC)/$(HANDOFF_FAIL_RUN)/$(HANDOFF_FAIL_NAME).ports,$(HANDOFF_FAIL_PORT))
+	@$(call expect_failure,helper,constraints/txr_top.func.sdc,$(HANDOFF_SDC)/$(HANDOFF_FAIL_RUN)/$(HANDOFF_FAIL_NAME).ports,$(HANDOFF_FAIL_HELPER))
+	@$(call expect_failure,reference,$(HANDOFF)/$(HANDOFF_FAIL_REVISION)/sdc/$(HANDOFF_FAIL_NAME).sdc,$(HANDOFF_FAIL_FOLDER)/short_line.ports,$(HANDOFF_FAIL_LINE))
+	@if SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(HANDOFF_FAIL_RUN)/timing/func/SS CONSTRAINTS=constraints/txr_top.shift.sdc \
+	     HANDOFF_SDC=$(HANDOFF_FAIL_FOLDER)/generator.sdc PORT_SLACKS=$(HANDOFF_FAIL_FOLDER)/generator.ports \
+	     TOLERANCE_PS=$(PORT_SLACK_TOLERANCE_PS) openroad -no_splash -no_init -threads 1 -exit flow/handoff_sdc.tcl \
+	     > $(HANDOFF_FAIL_FOLDER)/generator.log 2>&1; then \
+	  echo "check-handoff-sdc-fail: the generator took the shift-mode constraints on the functional step"; exit 1; \
+	fi; \
+	grep -a '^handoff_sdc: .* endpoints differ' $(HANDOFF_FAIL_FOLDER)/generator.log \
+	  || { echo "check-handoff-sdc-fail: the generator failed for another reason, see $(HANDOFF_FAIL_FOLDER)/generator.log"; exit 1; }; \
+	test ! -f $(HANDOFF_FAIL_FOLDER)/generator.sdc || { echo "check-handoff-sdc-fail: the generator wrote a file"; exit 1; }; \
+	echo "check-handoff-sdc-fail: the generator case failed as it must"
 
 # ----------------------------------------------------------------------------
 # Checks on bad inputs
