@@ -476,8 +476,8 @@ that are known.
 * In the ECO revision a pair is formed only while a slice's output keeps
   up. Under sustained credit backpressure, as in the top testbench's
   workload, no grant is held (Blencathra-TXR Specification, section 13.2).
-* The flow repairs hold against the functional constraints only. The
-  shift mode's hold at the AXI4-Lite inputs is met through a 40 ps
-  functional hold margin at the top.
+* The top's hold repair times both modes and aims 10 ps above zero, so
+  the top keeps +10.7 ps of hold at FF in either mode, on a scan link of
+  the merger buffers (run hold-mode-1). The slice keeps +8.4 ps.
 * ``STATUS[2]`` is not overrun protection, and the fetcher must detect its
   own receive-buffer overflow (section 11).
