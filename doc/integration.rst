@@ -477,7 +477,7 @@ that are known.
   up. Under sustained credit backpressure, as in the top testbench's
   workload, no grant is held (Blencathra-TXR Specification, section 13.2).
 * The top's hold repair times both modes and aims 10 ps above zero, so
-  the top keeps +10.7 ps of hold at FF in either mode, on a scan link of
-  the merger buffers (run hold-mode-1). The slice keeps +8.4 ps.
+  the top keeps +10.7 ps of hold at FF in either mode, on the scan link from
+  ``spare_inv_0_flop1`` to ``u_spine.south_inv_valid_q`` (run release-1.2). The slice keeps +8.4 ps.
 * ``STATUS[2]`` is not overrun protection, and the fetcher must detect its
   own receive-buffer overflow (section 11).

@@ -134,8 +134,9 @@ them, so no item of the tool was listed.
 
 The worst slew of release 1.1 was on a load-slew buffer of the scan
 enable's leaf nets, which the extra hold buffers had lengthened. The hold
-slack at FF is now the margin of the repair, on a scan shift link in the
-merger buffers. The whole sign-off of every revision at the release commit
+slack at FF is now the margin of the repair. The sign-off run names the scan
+link from ``spare_inv_0_flop1`` to ``u_spine.south_inv_valid_q``, and
+``make hold-classes`` a link in the merger buffers at the same slack. The whole sign-off of every revision at the release commit
 is recorded in runs/release_1_2.rst.
 
 5 Metal revision
