@@ -1036,10 +1036,13 @@ slices, and as ``txr_top-eco-metal``, with the slices of the ECO revision.
 The RTL of the base revision is frozen at commit 7ba7679, the last RTL change
 (the start of the slice assertions after a reset), on which both levels were
 laid out and signed off. Any later RTL change needs a reason from a sign-off
-report, a review or a failing test, stated in its commit message. One such
-change followed: the top's own assertions start once their reset has been
+report, a review or a failing test, stated in its commit message. Two such
+changes followed. The top's own assertions start once their reset has been
 held for the depth of the reset pipeline (commit 7a25049), because they
-fired in runs from random register contents. It touches assertions only,
-and the synthesized netlist is unchanged. The ECO revision and the metal
-revision change the RTL only through patches applied to a copy, and the
-spare cells of both levels are added in the layout, not in the RTL.
+fired in runs from random register contents. The slice's assertions take an
+unknown reset as released, as the top's do (commit 91c79bf), a finding of
+the release 1.0 review, because in four-state runs of the top they never
+started. Both touch assertions only, and the synthesized netlists are
+unchanged. The ECO revision and the metal revision change the RTL only
+through patches applied to a copy, and the spare cells of both levels are
+added in the layout, not in the RTL.
