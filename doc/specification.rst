@@ -1040,8 +1040,8 @@ report, a review or a failing test, stated in its commit message. Two such
 changes followed. The top's own assertions start once their reset has been
 held for the depth of the reset pipeline (commit 7a25049), because they
 fired in runs from random register contents. The slice's assertions take an
-unknown reset as released, as the top's do (commit 91c79bf), a finding of
-the release 1.0 review, because in four-state runs of the top they never
+unknown reset as released, as the top's do (commit 91c79bf), listed as a
+weakness of release 1.0, because in four-state runs of the top they never
 started. Both touch assertions only, and the synthesized netlists are
 unchanged. The ECO revision and the metal revision change the RTL only
 through patches applied to a copy, and the spare cells of both levels are
