@@ -59,3 +59,9 @@ release-1.1,2026-12-21,txr_top-metal,sign-off,51.1,0.0,24.5,,0,3460.2,661fa55,"-
 hold-mode-0,2026-12-22,txr_top,sign-off --only,62.5,0.0,10.1,,,,5b7dbbd,"flow of 6d2df77 with setup margin 0: refetch outputs at +62.5 ps; not committed"
 hold-mode-control,2026-12-22,txr_top,sign-off --only,119.3,0.0,4.4,,,,5b7dbbd,"control on the flow of 6d2df77: functional constraints only in repair, hold margin 10 ps: shift-mode hold +4.4 ps at axil_awaddr[7]; not committed"
 hold-mode-1,2026-12-22,txr_top,sign-off,142.6,0.0,10.7,,0,3097.0,6d2df77,"both modes in repair, setup margin 80 ps: 2,253 hold buffers, 21,005 placed cells; 28 passed, levels failed on the slice's stale record"
+release-1.2,2026-12-22,txr_slice,sign-off,66.8,0.0,8.4,,0,3974.5,f7d6708,"make signoff from a clean checkout (--record): SIGNOFF PASS, 28 checks; --release: SIGNOFF PASS, 29 checks; every slice file byte-identical to release 1.1"
+release-1.2,2026-12-22,txr_slice-eco,sign-off,66.8,0.0,8.4,,0,3974.5,f7d6708,"--record: SIGNOFF PASS, 29 checks; --release: SIGNOFF PASS, 30 checks"
+release-1.2,2026-12-22,txr_top,sign-off,142.6,0.0,10.7,,0,3097.0,f7d6708,"--record: SIGNOFF PASS, 29 checks; --release: SIGNOFF PASS, 30 checks; 2,253 hold buffers"
+release-1.2,2026-12-22,txr_top-eco,sign-off,142.6,0.0,10.7,,0,3097.0,f7d6708,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks"
+release-1.2,2026-12-22,txr_top-metal,sign-off,142.6,0.0,10.7,,0,3097.0,f7d6708,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks; 143 nets rerouted, no cell changed"
+release-1.2,2026-12-22,txr_top-eco-metal,sign-off,142.6,0.0,10.7,,0,3097.0,f7d6708,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks"

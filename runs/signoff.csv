@@ -34,72 +34,72 @@ txr_top,bench_busy_start_ns,4106
 txr_top,bench_cpl_latency_cycles,12
 txr_top,bench_cycles,6525
 txr_top,bench_refetch_rate_milli,2000
-txr_top,cell_area_um2,3460.21
+txr_top,cell_area_um2,3096.97
 txr_top,core_area_um2,90871
 txr_top,die_area_um2,92280.9
 txr_top,excepted_endpoints,24
 txr_top,exceptions,10
-txr_top,hold_slack_ns,0.024439
+txr_top,hold_slack_ns,0.010666
 txr_top,max_delays_ns,1
 txr_top,period_ns,1
-txr_top,power_mw,318.037
-txr_top,setup_slack_ns,0.12568
+txr_top,power_mw,317.956
+txr_top,setup_slack_ns,0.142641
 txr_top,synth_cells,11275
 txr_top,timed_endpoints,17231
-txr_top,wire_length_um,204107
+txr_top,wire_length_um,198514
 txr_top-eco,bench_busy_end_ns,5106
 txr_top-eco,bench_busy_start_ns,4106
 txr_top-eco,bench_cpl_latency_cycles,12
 txr_top-eco,bench_cycles,6525
 txr_top-eco,bench_hold_per_1000,0
 txr_top-eco,bench_refetch_rate_milli,2000
-txr_top-eco,cell_area_um2,3460.21
+txr_top-eco,cell_area_um2,3096.97
 txr_top-eco,core_area_um2,90871
 txr_top-eco,die_area_um2,92280.9
 txr_top-eco,excepted_endpoints,24
 txr_top-eco,exceptions,10
-txr_top-eco,hold_slack_ns,0.024439
+txr_top-eco,hold_slack_ns,0.010666
 txr_top-eco,max_delays_ns,1
 txr_top-eco,period_ns,1
-txr_top-eco,power_mw,317.249
-txr_top-eco,setup_slack_ns,0.12568
+txr_top-eco,power_mw,317.167
+txr_top-eco,setup_slack_ns,0.142641
 txr_top-eco,synth_cells,11275
 txr_top-eco,timed_endpoints,17231
-txr_top-eco,wire_length_um,204107
+txr_top-eco,wire_length_um,198514
 txr_top-eco-metal,bench_busy_end_ns,5106
 txr_top-eco-metal,bench_busy_start_ns,4106
 txr_top-eco-metal,bench_cpl_latency_cycles,12
 txr_top-eco-metal,bench_cycles,6525
 txr_top-eco-metal,bench_hold_per_1000,0
 txr_top-eco-metal,bench_refetch_rate_milli,2000
-txr_top-eco-metal,cell_area_um2,3460.21
+txr_top-eco-metal,cell_area_um2,3096.97
 txr_top-eco-metal,core_area_um2,90871
 txr_top-eco-metal,die_area_um2,92280.9
 txr_top-eco-metal,excepted_endpoints,24
 txr_top-eco-metal,exceptions,10
-txr_top-eco-metal,hold_slack_ns,0.024531
+txr_top-eco-metal,hold_slack_ns,0.010666
 txr_top-eco-metal,max_delays_ns,1
 txr_top-eco-metal,period_ns,1
-txr_top-eco-metal,power_mw,317.25
-txr_top-eco-metal,setup_slack_ns,0.051093
+txr_top-eco-metal,power_mw,317.169
+txr_top-eco-metal,setup_slack_ns,0.142641
 txr_top-eco-metal,synth_cells,11074
 txr_top-eco-metal,timed_endpoints,17237
-txr_top-eco-metal,wire_length_um,205503
+txr_top-eco-metal,wire_length_um,199916
 txr_top-metal,bench_busy_end_ns,5106
 txr_top-metal,bench_busy_start_ns,4106
 txr_top-metal,bench_cpl_latency_cycles,12
 txr_top-metal,bench_cycles,6525
 txr_top-metal,bench_refetch_rate_milli,2000
-txr_top-metal,cell_area_um2,3460.21
+txr_top-metal,cell_area_um2,3096.97
 txr_top-metal,core_area_um2,90871
 txr_top-metal,die_area_um2,92280.9
 txr_top-metal,excepted_endpoints,24
 txr_top-metal,exceptions,10
-txr_top-metal,hold_slack_ns,0.024531
+txr_top-metal,hold_slack_ns,0.010666
 txr_top-metal,max_delays_ns,1
 txr_top-metal,period_ns,1
-txr_top-metal,power_mw,318.039
-txr_top-metal,setup_slack_ns,0.051093
+txr_top-metal,power_mw,317.957
+txr_top-metal,setup_slack_ns,0.142641
 txr_top-metal,synth_cells,11074
 txr_top-metal,timed_endpoints,17237
-txr_top-metal,wire_length_um,205503
+txr_top-metal,wire_length_um,199916
