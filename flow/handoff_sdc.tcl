@@ -114,23 +114,8 @@ puts [format "handoff_sdc: %d endpoint slacks of the sign-off step within %.3f p
 # ----------------------------------------------------------------------------
 # Port slacks
 # ----------------------------------------------------------------------------
-set handle [open $slacks w]
-foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
-  set object [get_ports $port]
-  set direction [get_property $object direction]
-  if {$direction ni {input output}} continue
-  if {[sta::is_clock_src [sta::get_port_pin $object]]} continue
-  set option [expr {$direction eq "input" ? "-from" : "-to"}]
-  foreach side {max min} {
-    set slack none
-    foreach end [find_timing_paths -path_delay $side $option $object] {
-      set value [format %.3f [ps [$end slack]]]
-      if {$slack eq "none" || $value < $slack} { set slack $value }
-    }
-    puts $handle "$port\t$direction\t$side\t$slack"
-  }
-}
-close $handle
+source [file join [file dirname [file normalize [info script]]] .. scripts port_slacks.tcl]
+write_port_slacks $slacks
 
 # ----------------------------------------------------------------------------
 # Clock arrivals

@@ -16,26 +16,10 @@ assert_sources = $(patsubst rtl/%,$(1)/%,$(TOP_BENCH_SOURCES))
 # testbench, still apply.
 assert_random_start = +verilator+rand+reset+2 +verilator+seed+$(1)
 
-# $(call assert_runs,BUILD_DIR,SEEDS,TESTS) runs every test from the random
-# start of every seed, with the same seed for the bench. A run passes when it
-# ends with BENCH PASS and printed no error.
-assert_runs = mkdir -p $(1)/runs; \
-  failed=0; \
-  for seed in $(2); do \
-    for test in $(3); do \
-      log=$(1)/runs/$$test.seed$$seed.log; \
-      $(call top_bench_run_verilator,$(1),+test=$$test +seed=$$seed +period_ns=1 \
-        $(call assert_random_start,$$seed)) > $$log 2>&1 < /dev/null; \
-      last=$$(grep -v '^- \|^FIGURE \|^ *$$' $$log | tail -n 1); \
-      if [ "$$last" = "BENCH PASS" ] && ! grep -qi '%error\|%fatal\|^error' $$log; then \
-        echo "PASS $$test seed $$seed"; \
-      else \
-        echo "FAIL $$test seed $$seed: $$(grep -m 1 -i '%error\|%fatal\|^error\|BENCH FAIL' $$log)"; \
-        failed=1; \
-      fi; \
-    done; \
-  done; \
-  exit $$failed
+# $(call assert_runs,BUILD_DIR,SEEDS,TESTS) runs every test of the top
+# bench from the random start of every seed, with the same seed for the
+# bench (assert_bench_runs below).
+assert_runs = $(call assert_bench_runs,top_bench_run_verilator,$(1),$(2),$(3),assert_random_start)
 
 .PHONY: assert-random-start assert-planted
 

@@ -155,7 +155,7 @@ signoff_read = test "$$($(call signoff_input,$(HANDOFF_SIGNOFF)/$(1)/report.json
 # $(call handoff_sdc_rule,RUN,MODE,CORNER)
 define handoff_sdc_rule
 $(HANDOFF_SDC)/$(1)/$(call run_level,$(1)).$(2).$(3).sdc: $(HANDOFF_SIGNOFF)/$(1)/report.json \
-    constraints/$(call run_level,$(1)).$(2).sdc flow/handoff_sdc.tcl
+    constraints/$(call run_level,$(1)).$(2).sdc flow/handoff_sdc.tcl scripts/port_slacks.tcl
 	@mkdir -p $$(@D)
 	@$$(call signoff_read,$(1),constraints/$(call run_level,$(1)).$(2).sdc)
 	@SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(call extraction,$(3)) \
