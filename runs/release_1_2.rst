@@ -143,7 +143,11 @@ saw the check fail on each bad input, as in the following lines.
    check-handoff-sdc-fail: the generator case failed as it must
 
 The budget case is the top's functional file at SS with the setup budget
-of the miss inputs taken out.
+of the miss inputs taken out. Once the generator and the check shared one
+port-slack procedure (commit 14c42e3), ``make handoff`` wrote the files
+again in the same checkout (556 seconds), and both targets gave the same
+results: 48 passed with the same largest differences, and all five bad
+inputs failed.
 
 5 Not run
 =========
