@@ -6,7 +6,13 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports clk]
+# The period follows the speed grade: 1000 ps, or CORE_PERIOD_PS where the
+# build or the sign-off mode sets it (909 ps for the 1.1 GHz grade g11).
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
@@ -38,10 +44,11 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every slice pin faces a register of the top spine placed beside it. Of the
-# 1000 ps cycle the top side takes 300 ps (clock to output or setup, plus the
-# short wire to the pin), so the slice keeps 1000 - 300 - 30 = 670 ps for its
-# own path between the pin and its first or last register.
+# Every slice pin faces a register of the top spine placed beside it. The
+# top side takes 300 ps of the cycle at either grade (clock to output or
+# setup, plus the short wire to the pin), so the slice keeps 1000 - 300 - 30
+# = 670 ps for its own path between the pin and its first or last register,
+# and 579 ps at 909 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

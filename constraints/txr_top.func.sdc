@@ -6,7 +6,13 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The period follows the speed grade: 1000 ps, or CORE_PERIOD_PS where the
+# build or the sign-off mode sets it (909 ps for the 1.1 GHz grade g11).
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # csr_clk is core_clk behind the CSR clock gate, whose enable opens on
 # alternate cycles: one high phase of core_clk in every two cycles, with its
@@ -43,33 +49,41 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets on core_clk
 # ----------------------------------------------------------------------------
+# Every budget keeps its share of the cycle at each grade, given here in
+# thousandths and rounded up to the picosecond: 450 of 1000 ps is 410 of
+# 909 ps.
+proc cycle_share {period thousandths} {
+  expr {($period * $thousandths + 999) / 1000}
+}
+set csr_period [expr {2 * $core_period}]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 set miss_inputs [get_ports {miss_valid miss_data[*]}]
-set_input_delay  {*}$core_outside -max 450 $miss_inputs
+set_input_delay  {*}$core_outside -max [cycle_share $core_period 450] $miss_inputs
 set_input_delay  {*}$core_outside -min 0   $miss_inputs
-set_output_delay {*}$core_outside -max 450 [get_ports miss_ready]
+set_output_delay {*}$core_outside -max [cycle_share $core_period 450] [get_ports miss_ready]
 set_output_delay {*}$core_outside -min 0   [get_ports miss_ready]
 
 set cpl_inputs [get_ports {cpl_valid cpl_tag[*]}]
-set_input_delay  {*}$core_outside -max 400 $cpl_inputs
+set_input_delay  {*}$core_outside -max [cycle_share $core_period 400] $cpl_inputs
 set_input_delay  {*}$core_outside -min 0   $cpl_inputs
 
 set inv_inputs [get_ports {inv_valid inv_queue[*]}]
-set_input_delay  {*}$core_outside -max 400 $inv_inputs
+set_input_delay  {*}$core_outside -max [cycle_share $core_period 400] $inv_inputs
 set_input_delay  {*}$core_outside -min 0   $inv_inputs
-set_output_delay {*}$core_outside -max 400 [get_ports inv_ready]
+set_output_delay {*}$core_outside -max [cycle_share $core_period 400] [get_ports inv_ready]
 set_output_delay {*}$core_outside -min 0   [get_ports inv_ready]
 
 set refetch_outputs [get_ports {refetch0_valid refetch0_data[*] refetch1_valid refetch1_data[*]}]
 set refetch_inputs  [get_ports {refetch0_credit refetch1_credit}]
-set_output_delay {*}$core_outside -max 500 $refetch_outputs
+set_output_delay {*}$core_outside -max [cycle_share $core_period 500] $refetch_outputs
 set_output_delay {*}$core_outside -min 0   $refetch_outputs
-set_input_delay  {*}$core_outside -max 450 $refetch_inputs
+set_input_delay  {*}$core_outside -max [cycle_share $core_period 450] $refetch_inputs
 set_input_delay  {*}$core_outside -min 0   $refetch_inputs
 
-set_output_delay {*}$core_outside -max 500 [get_ports csr_phase]
+set_output_delay {*}$core_outside -max [cycle_share $core_period 500] [get_ports csr_phase]
 set_output_delay {*}$core_outside -min 0   [get_ports csr_phase]
 
 # ----------------------------------------------------------------------------
@@ -79,9 +93,9 @@ set csr_outside [at_mean_arrival csr_clk]
 
 set axil_inputs  [get_ports -filter "direction == input" axil_*]
 set axil_outputs [get_ports -filter "direction == output" axil_*]
-set_input_delay  {*}$csr_outside -max 900 $axil_inputs
+set_input_delay  {*}$csr_outside -max [cycle_share $csr_period 450] $axil_inputs
 set_input_delay  {*}$csr_outside -min 0   $axil_inputs
-set_output_delay {*}$csr_outside -max 900 $axil_outputs
+set_output_delay {*}$csr_outside -max [cycle_share $csr_period 450] $axil_outputs
 set_output_delay {*}$csr_outside -min 0   $axil_outputs
 
 # ----------------------------------------------------------------------------
@@ -91,7 +105,7 @@ set_output_delay {*}$csr_outside -min 0   $axil_outputs
 # so they have no clocked budget and no hold check. The maximum delay keeps
 # the wire from each pin to its first stage within one core_clk cycle.
 set reset_inputs [get_ports {core_rst_n csr_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # txr_slice-eco.toml  Sign-off configuration of the slice's ECO revision
 # ============================================================================
 
-include = ["signoff/txr_slice.limits.toml", "signoff/txr_slice.common.toml"]
+include = ["signoff/txr_slice.limits.toml", "signoff/txr_slice.common.toml", "signoff/txr_slice.modes.toml"]
 name    = "txr_slice-eco"
 design  = "designs/txr_slice-eco.json"
 

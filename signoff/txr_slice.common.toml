@@ -12,17 +12,6 @@ mode     = "func"
 workload = "test=workload"
 
 # ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/txr_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/txr_slice.shift.sdc"]
-
-# ============================================================================
 # Port budgets
 # ============================================================================
 # Every slice pin faces a register of the top placed beside it, so 300 ps of

@@ -2,7 +2,7 @@
 # txr_slice.toml  Sign-off configuration of the slice
 # ============================================================================
 
-include = ["signoff/txr_slice.limits.toml", "signoff/txr_slice.common.toml"]
+include = ["signoff/txr_slice.limits.toml", "signoff/txr_slice.common.toml", "signoff/txr_slice.modes.toml"]
 design  = "designs/txr_slice.json"
 
 # ============================================================================

@@ -2,7 +2,7 @@
 # txr_top-eco-metal.toml  Sign-off of the top with ECO slices, metal revision
 # ============================================================================
 
-include = ["signoff/txr_top.limits.toml", "signoff/txr_top.common.toml"]
+include = ["signoff/txr_top.limits.toml", "signoff/txr_top.common.toml", "signoff/txr_top.modes.toml"]
 name    = "txr_top-eco-metal"
 design  = "designs/txr_top-eco-metal.json"
 

@@ -2,7 +2,7 @@
 # txr_top-metal.toml  Sign-off configuration of the top's metal revision
 # ============================================================================
 
-include = ["signoff/txr_top.limits.toml", "signoff/txr_top.common.toml"]
+include = ["signoff/txr_top.limits.toml", "signoff/txr_top.common.toml", "signoff/txr_top.modes.toml"]
 name    = "txr_top-metal"
 design  = "designs/txr_top-metal.json"
 

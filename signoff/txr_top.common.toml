@@ -91,17 +91,6 @@ sources.VSS = [
 ]
 # --- bump feed points: end ---
 # ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/txr_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/txr_top.shift.sdc"]
-
-# ============================================================================
 # Port budgets
 # ============================================================================
 # The interface budgets are locked. Clock, resets and scan ports take the

@@ -2,7 +2,7 @@
 # txr_top.toml  Sign-off configuration of the top
 # ============================================================================
 
-include = ["signoff/txr_top.limits.toml", "signoff/txr_top.common.toml"]
+include = ["signoff/txr_top.limits.toml", "signoff/txr_top.common.toml", "signoff/txr_top.modes.toml"]
 design  = "designs/txr_top.json"
 
 # ============================================================================
