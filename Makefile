@@ -32,3 +32,4 @@ help:
 -include tools/flat.mk
 -include mk/flat.mk
 -include mk/hold_classes.mk
+-include mk/grade.mk

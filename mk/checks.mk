@@ -2,8 +2,8 @@
 # checks.mk  Reset, scan shift and threshold checks of both levels
 # ============================================================================
 
-CHECKS_BUILD := $(CURDIR)/build/checks
-CHECKS_FLOW  := $(CURDIR)/build/flow
+CHECKS_BUILD := $(GRADE_BUILD)/checks
+CHECKS_FLOW  := $(FLOW_BUILD)
 
 export CELL_MODELS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 

@@ -2,8 +2,8 @@
 # early.mk  Early sign-off of both levels before routing
 # ============================================================================
 
-EARLY_BUILD := $(CURDIR)/build/early
-EARLY_FLOW  := $(CURDIR)/build/flow
+EARLY_BUILD := $(GRADE_BUILD)/early
+EARLY_FLOW  := $(FLOW_BUILD)
 
 EARLY_SLICE_DATABASE ?= $(EARLY_FLOW)/txr_slice/results/asap7/txr_slice/base/3_place.odb
 EARLY_TOP_DATABASE   ?= $(EARLY_FLOW)/txr_top/results/asap7/txr_top/base/3_place.odb
@@ -19,7 +19,7 @@ early-def:
 	$(call early_def,$(EARLY_DATABASE),$(EARLY_DEF))
 	test -s $(EARLY_DEF)
 
-early_locked_def = flock $(EARLY_FLOW)/$(1).lock $(MAKE) --no-print-directory early-def \
+early_locked_def = $(call dry_lock,$(EARLY_FLOW)/$(1).lock) $(MAKE) --no-print-directory early-def \
                      EARLY_DATABASE=$(2) EARLY_DEF=$(EARLY_BUILD)/$(1).def
 
 # An early run's best verdict is SIGNOFF PARTIAL, which signoff also gives

@@ -41,8 +41,8 @@ ECO_SLICE_SYNTH := $(CURDIR)/$(ECO_BUILD)/flow/txr_slice/synth
 eco-synth-slice: $(ECO_SLICE_SYNTH)/txr_slice.v
 
 $(FLOW_STAMPS)/eco-synth-slice: $(ECO_BUILD)/sources.done constraints/txr_slice.func.sdc tools/synth.tcl \
-                                tools/flow.mk FORCE
-	+$(call record_stamp,$(ECO_SLICE_SYNTH)/txr_slice.v,$(wildcard $(ECO_BUILD)/rtl/*.sv))
+                                tools/flow.mk $(STAMP_FORCE)
+	$(call record_stamp,$(ECO_SLICE_SYNTH)/txr_slice.v,$(wildcard $(ECO_BUILD)/rtl/*.sv))
 
 $(ECO_SLICE_SYNTH)/txr_slice.v: $(FLOW_STAMPS)/eco-synth-slice
 	mkdir -p $(ECO_SLICE_SYNTH)
@@ -64,8 +64,8 @@ slice_eco = $(call layout,txr_slice,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/
 eco-slice:
 	+$(call locked,txr_slice,$(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_REPORTS)/6_timing_func.rpt)
 
-$(FLOW_STAMPS)/eco-slice: $(SLICE_RESULTS)/6_final.odb flow/slice_eco.tcl $(SLICE_BACKEND) FORCE
-	+$(call record_stamp,$(SLICE_ECO_RESULTS)/6_1_fill.odb)
+$(FLOW_STAMPS)/eco-slice: $(SLICE_RESULTS)/6_final.odb flow/slice_eco.tcl $(SLICE_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_ECO_RESULTS)/6_1_fill.odb)
 
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco-slice
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS) $(FLOW_BUILD)/txr_slice/logs/asap7/txr_slice/eco
@@ -74,8 +74,8 @@ $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco-slice
 	$(call slice_eco,run,RUN_SCRIPT=$(CURDIR)/flow/slice_eco.tcl RUN_LOG_NAME_STEM=slice_eco \
 	  ECO_START_DATABASE=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc)
 
-$(FLOW_STAMPS)/eco-gds-slice: $(SLICE_ECO_RESULTS)/6_1_fill.odb scripts/gds_fixed_time.py FORCE
-	+$(call record_stamp,$(SLICE_ECO_RESULTS)/6_final.gds)
+$(FLOW_STAMPS)/eco-gds-slice: $(SLICE_ECO_RESULTS)/6_1_fill.odb scripts/gds_fixed_time.py $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_ECO_RESULTS)/6_final.gds)
 
 $(SLICE_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco-gds-slice
 	$(call slice_eco,do-6_report)
@@ -83,8 +83,8 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco-gds-slice
 	python3 scripts/gds_fixed_time.py $@
 
 $(FLOW_STAMPS)/eco-timing-slice: $(SLICE_ECO_RESULTS)/6_final.gds constraints/txr_slice.func.sdc \
-                                  constraints/txr_slice.shift.sdc flow/slice_timing.tcl FORCE
-	+$(call record_stamp,$(SLICE_ECO_REPORTS)/6_timing_func.rpt)
+                                  constraints/txr_slice.shift.sdc flow/slice_timing.tcl $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_ECO_REPORTS)/6_timing_func.rpt)
 
 $(SLICE_ECO_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/eco-timing-slice
 	for mode in func shift; do \
@@ -97,8 +97,8 @@ $(SLICE_ECO_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/eco-timing-slice
 eco-views-slice: $(SLICE_ECO_VIEWS)/txr_slice.lef
 
 $(FLOW_STAMPS)/eco-views-slice: $(SLICE_ECO_RESULTS)/6_final.gds constraints/txr_slice.func.sdc \
-                                 flow/level_views.tcl FORCE
-	+$(call record_stamp,$(SLICE_ECO_VIEWS)/txr_slice.lef)
+                                 flow/level_views.tcl $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_ECO_VIEWS)/txr_slice.lef)
 
 $(SLICE_ECO_VIEWS)/txr_slice.lef: $(FLOW_STAMPS)/eco-views-slice
 	mkdir -p $(SLICE_ECO_VIEWS)
@@ -123,8 +123,8 @@ TOP_ECO_FILES   := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 eco-top:
 	+$(call locked,txr_top,$(TOP_ECO_RESULTS)/6_final.gds)
 
-$(FLOW_STAMPS)/eco-top: $(TOP_RESULTS)/6_final.gds $(SLICE_ECO_RESULTS)/6_final.gds scripts/gds_fixed_time.py FORCE
-	+$(call record_stamp,$(TOP_ECO_RESULTS)/6_final.gds)
+$(FLOW_STAMPS)/eco-top: $(TOP_RESULTS)/6_final.gds $(SLICE_ECO_RESULTS)/6_final.gds scripts/gds_fixed_time.py $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_ECO_RESULTS)/6_final.gds)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco-top
 	rm -rf $(TOP_ECO_RESULTS) $(FLOW_BUILD)/txr_top/logs/asap7/txr_top/eco

@@ -2,7 +2,7 @@
 # equiv.mk  Equivalence of the slice and top netlists with the RTL
 # ============================================================================
 
-EQUIV_FLOW    := $(CURDIR)/build/flow
+EQUIV_FLOW    := $(FLOW_BUILD)
 EQUIV_SOURCES := $(abspath $(sort $(wildcard rtl/*.sv)))
 
 EQUIV_SLICE_SYNTH    := $(EQUIV_FLOW)/txr_slice/synth
@@ -42,7 +42,7 @@ equiv-inputs:
 equiv-run-dir:
 	$(call equiv_run,$(EQUIV_RUN_DIR))
 
-equiv_locked = flock $(EQUIV_FLOW)/$(1).lock $(MAKE) --no-print-directory equiv-inputs EQUIV_LEVEL=$(1) $(2)
+equiv_locked = $(call dry_lock,$(EQUIV_FLOW)/$(1).lock) $(MAKE) --no-print-directory equiv-inputs EQUIV_LEVEL=$(1) $(2)
 
 .PHONY: equiv-slice equiv-top equiv-slice-fail
 

@@ -2,8 +2,8 @@
 # flat.mk  Flat timing across both levels, and their summed IR drop
 # ============================================================================
 
-FLAT_BUILD   := $(CURDIR)/build/flat
-FLAT_FLOW    := $(CURDIR)/build/flow
+FLAT_BUILD   := $(GRADE_BUILD)/flat
+FLAT_FLOW    := $(FLOW_BUILD)
 FLAT_SIGNOFF := $(CURDIR)/build/signoff
 FLAT_KIT     := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
@@ -61,8 +61,8 @@ flat_choose   = $(strip \
   $(if $(call flat_latest,$(1)),placed,missing)))))
 
 # A sign-off run under another name is given by its folder.
-FLAT_SIGNOFF_DIR_txr_slice ?= $(FLAT_SIGNOFF)/txr_slice
-FLAT_SIGNOFF_DIR_txr_top   ?= $(FLAT_SIGNOFF)/txr_top
+FLAT_SIGNOFF_DIR_txr_slice ?= $(FLAT_SIGNOFF)/txr_slice$(GRADE_SUFFIX)
+FLAT_SIGNOFF_DIR_txr_top   ?= $(FLAT_SIGNOFF)/txr_top$(GRADE_SUFFIX)
 
 FLAT_SOURCE_txr_slice   := $(call flat_choose,txr_slice)
 FLAT_SOURCE_txr_top     := $(call flat_choose,txr_top)
@@ -101,7 +101,7 @@ flat-inputs:
 	mkdir -p $(FLAT_BUILD)
 	status=0; \
 	for level in txr_slice txr_top; do \
-	  flock -w $(FLAT_LOCK_WAIT_S) $(FLAT_FLOW)/$$level.lock \
+	  $(call dry_lock,$(FLAT_FLOW)/$$level.lock,-w $(FLAT_LOCK_WAIT_S)) \
 	    $(MAKE) --no-print-directory flat-level FLAT_LEVEL=$$level $(FLAT_CHOICE) || status=1; \
 	done; \
 	exit $$status

@@ -2,7 +2,29 @@
 # flow.mk  Synthesis and placement targets of both levels
 # ============================================================================
 
-FLOW_BUILD  := $(CURDIR)/build/flow
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# GRADE=g11 builds the 1.1 GHz grade with the same rules in build/g11: its
+# constraints take the period from CORE_PERIOD_PS, its layout settings read
+# SPEED_GRADE, and its sign-off configurations carry the suffix _g11. The
+# 1.0 GHz build stays in build/flow.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_BUILD  := $(CURDIR)/build
+GRADE_SUFFIX :=
+export CORE_PERIOD_PS := 1000
+export SPEED_GRADE    := base
+else ifeq ($(GRADE),g11)
+GRADE_BUILD  := $(CURDIR)/build/g11
+GRADE_SUFFIX := _g11
+export CORE_PERIOD_PS := 909
+export SPEED_GRADE    := g11
+else
+$(error GRADE is g11 or empty, not $(GRADE))
+endif
+
+FLOW_BUILD  := $(GRADE_BUILD)/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 RTL_SOURCES  = $(sort $(wildcard rtl/*.sv))
 
@@ -28,7 +50,20 @@ TOP_BACKEND := flow/txr_top/config.mk flow/txr_top/backend.mk flow/top_clock_tre
 # Other targets read these build folders while a run may rebuild them, so
 # every run of a level holds that level's lock, and make looks at its files
 # again once it has the lock.
-locked = mkdir -p $(FLOW_BUILD) && flock $(FLOW_BUILD)/$(1).lock $(MAKE) --no-print-directory $(2)
+locked = $(call dry_lock,$(FLOW_BUILD)/$(1).lock) $(MAKE) --no-print-directory $(2)
+
+# ----------------------------------------------------------------------------
+# Dry runs
+# ----------------------------------------------------------------------------
+# make -n and make -q write nothing. The stamps are then neither hashed nor
+# rewritten, so make judges each stage by the dates of its stamp and inputs,
+# as for any other target, and no lock is taken.
+MAKE_LETTERS := $(filter-out -%,$(firstword $(MAKEFLAGS)))
+DRY_RUN      := $(if $(findstring n,$(MAKE_LETTERS))$(findstring q,$(MAKE_LETTERS)),1)
+STAMP_FORCE  := $(if $(DRY_RUN),,FORCE)
+
+# $(call dry_lock,LOCK_FILE[,FLOCK_OPTIONS]) takes a lock, except in a dry run
+dry_lock = $(if $(DRY_RUN),,mkdir -p $(dir $(1)) && flock $(2) $(1))
 
 .PHONY: synth-slice place-slice cts-slice grt-slice route-slice gds-slice views-slice slice-views \
         signoff-slice synth-top place-top cts-top grt-top route-top gds-top signoff-top picture-top \
@@ -40,9 +75,8 @@ locked = mkdir -p $(FLOW_BUILD) && flock $(FLOW_BUILD)/$(1).lock $(MAKE) --no-pr
 # ----------------------------------------------------------------------------
 # Each stage follows the contents of its inputs, not their dates. Its output
 # depends on a stamp in build/flow/stamps, named after the stage, that holds
-# the hashes of the inputs and is rewritten only when they change. The stamp
-# lines and the calls under a lock carry a + so that they run under make -n
-# and -q as well, which then answer for contents.
+# the hashes of the inputs and is rewritten only when they change. Dry runs
+# are described below.
 #
 # A stage whose output exists but has no stamp yet keeps that output where
 # no input is newer than it, as make judged by dates before. A fresh
@@ -86,8 +120,8 @@ record-stamps:
 synth-slice:
 	+$(call locked,txr_slice,$(SLICE_SYNTH)/txr_slice.v)
 
-$(FLOW_STAMPS)/synth-slice: $(RTL_SOURCES) constraints/txr_slice.func.sdc tools/synth.tcl tools/flow.mk FORCE
-	+$(call record_stamp,$(SLICE_SYNTH)/txr_slice.v)
+$(FLOW_STAMPS)/synth-slice: $(RTL_SOURCES) constraints/txr_slice.func.sdc tools/synth.tcl tools/flow.mk $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_SYNTH)/txr_slice.v)
 
 $(SLICE_SYNTH)/txr_slice.v: $(FLOW_STAMPS)/synth-slice
 	@test -n "$(RTL_SOURCES)" || { echo "no RTL in rtl/"; exit 1; }
@@ -102,8 +136,8 @@ $(SLICE_SYNTH)/txr_slice.v: $(FLOW_STAMPS)/synth-slice
 place-slice:
 	+$(call locked,txr_slice,$(SLICE_RESULTS)/3_place.odb)
 
-$(FLOW_STAMPS)/place-slice: $(SLICE_SYNTH)/txr_slice.v constraints/txr_slice.func.sdc $(SLICE_LAYOUT) FORCE
-	+$(call record_stamp,$(SLICE_RESULTS)/3_place.odb)
+$(FLOW_STAMPS)/place-slice: $(SLICE_SYNTH)/txr_slice.v constraints/txr_slice.func.sdc $(SLICE_LAYOUT) $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_RESULTS)/3_place.odb)
 
 $(SLICE_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place-slice
 	rm -rf $(FLOW_BUILD)/txr_slice/results $(FLOW_BUILD)/txr_slice/logs \
@@ -121,8 +155,8 @@ slice_backend = $(call layout,txr_slice,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_sl
 cts-slice:
 	+$(call locked,txr_slice,$(SLICE_RESULTS)/4_cts.odb)
 
-$(FLOW_STAMPS)/cts-slice: $(SLICE_RESULTS)/3_place.odb constraints/txr_slice.func.sdc $(SLICE_BACKEND) FORCE
-	+$(call record_stamp,$(SLICE_RESULTS)/4_cts.odb)
+$(FLOW_STAMPS)/cts-slice: $(SLICE_RESULTS)/3_place.odb constraints/txr_slice.func.sdc $(SLICE_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_RESULTS)/4_cts.odb)
 
 $(SLICE_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts-slice
 	$(call slice_backend,do-cts)
@@ -132,8 +166,8 @@ $(SLICE_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts-slice
 grt-slice:
 	+$(call locked,txr_slice,$(SLICE_RESULTS)/5_1_grt.odb)
 
-$(FLOW_STAMPS)/grt-slice: $(SLICE_RESULTS)/4_cts.odb $(SLICE_BACKEND) FORCE
-	+$(call record_stamp,$(SLICE_RESULTS)/5_1_grt.odb)
+$(FLOW_STAMPS)/grt-slice: $(SLICE_RESULTS)/4_cts.odb $(SLICE_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_RESULTS)/5_1_grt.odb)
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt-slice
 	$(call slice_backend,do-5_1_grt)
@@ -141,8 +175,8 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt-slice
 route-slice:
 	+$(call locked,txr_slice,$(SLICE_RESULTS)/5_route.odb)
 
-$(FLOW_STAMPS)/route-slice: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_BACKEND) FORCE
-	+$(call record_stamp,$(SLICE_RESULTS)/5_route.odb)
+$(FLOW_STAMPS)/route-slice: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_RESULTS)/5_route.odb)
 
 $(SLICE_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route-slice
 	$(call slice_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -154,8 +188,8 @@ $(SLICE_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route-slice
 gds-slice:
 	+$(call locked,txr_slice,$(SLICE_RESULTS)/6_final.gds $(SLICE_REPORTS)/6_timing_func.rpt)
 
-$(FLOW_STAMPS)/gds-slice: $(SLICE_RESULTS)/5_route.odb $(SLICE_BACKEND) scripts/gds_fixed_time.py FORCE
-	+$(call record_stamp,$(SLICE_RESULTS)/6_final.gds)
+$(FLOW_STAMPS)/gds-slice: $(SLICE_RESULTS)/5_route.odb $(SLICE_BACKEND) scripts/gds_fixed_time.py $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_RESULTS)/6_final.gds)
 
 $(SLICE_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-slice
 	$(call slice_backend,do-finish)
@@ -163,8 +197,8 @@ $(SLICE_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-slice
 	python3 scripts/gds_fixed_time.py $@
 
 $(FLOW_STAMPS)/timing-slice: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc \
-                             constraints/txr_slice.shift.sdc flow/slice_timing.tcl $(SLICE_BACKEND) FORCE
-	+$(call record_stamp,$(SLICE_REPORTS)/6_timing_func.rpt,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
+                             constraints/txr_slice.shift.sdc flow/slice_timing.tcl $(SLICE_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_REPORTS)/6_timing_func.rpt,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
 
 $(SLICE_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/timing-slice
 	for mode in func shift; do \
@@ -181,8 +215,8 @@ views-slice slice-views:
 	+$(call locked,txr_slice,$(SLICE_VIEWS)/txr_slice.lef)
 
 $(FLOW_STAMPS)/views-slice: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc flow/level_views.tcl \
-                            $(SLICE_BACKEND) FORCE
-	+$(call record_stamp,$(SLICE_VIEWS)/txr_slice.lef,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
+                            $(SLICE_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(SLICE_VIEWS)/txr_slice.lef,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
 
 $(SLICE_VIEWS)/txr_slice.lef: $(FLOW_STAMPS)/views-slice
 	rm -rf $(SLICE_VIEWS)/new
@@ -209,7 +243,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 
 signoff-slice: views-slice
-	signoff run signoff/txr_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/txr_slice$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -221,8 +255,8 @@ SLICE_VIEW_SLOW := $(SLICE_VIEWS)/txr_slice_slow.lib
 synth-top:
 	+$(call locked,txr_top,$(TOP_SYNTH)/txr_top.v)
 
-$(FLOW_STAMPS)/synth-top: $(RTL_SOURCES) constraints/txr_top.func.sdc tools/synth.tcl tools/flow.mk FORCE
-	+$(call record_stamp,$(TOP_SYNTH)/txr_top.v,$(wildcard $(SLICE_VIEW_SLOW)))
+$(FLOW_STAMPS)/synth-top: $(RTL_SOURCES) constraints/txr_top.func.sdc tools/synth.tcl tools/flow.mk $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_SYNTH)/txr_top.v,$(wildcard $(SLICE_VIEW_SLOW)))
 
 $(TOP_SYNTH)/txr_top.v: $(FLOW_STAMPS)/synth-top
 	@test -n "$(RTL_SOURCES)" || { echo "no RTL in rtl/"; exit 1; }
@@ -244,8 +278,8 @@ place-top cts-top grt-top route-top gds-top: slice-views
 place-top:
 	+$(call locked,txr_top,$(TOP_RESULTS)/3_place.odb)
 
-$(FLOW_STAMPS)/place-top: $(TOP_SYNTH)/txr_top.v constraints/txr_top.func.sdc $(TOP_LAYOUT) FORCE
-	+$(call record_stamp,$(TOP_RESULTS)/3_place.odb,$(SLICE_VIEW_FILES))
+$(FLOW_STAMPS)/place-top: $(TOP_SYNTH)/txr_top.v constraints/txr_top.func.sdc $(TOP_LAYOUT) $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_RESULTS)/3_place.odb,$(SLICE_VIEW_FILES))
 
 $(TOP_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place-top
 	rm -rf $(FLOW_BUILD)/txr_top/results $(FLOW_BUILD)/txr_top/logs \
@@ -262,8 +296,8 @@ top_backend = $(call layout,txr_top,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_top/ba
 cts-top:
 	+$(call locked,txr_top,$(TOP_RESULTS)/4_cts.odb)
 
-$(FLOW_STAMPS)/cts-top: $(TOP_RESULTS)/3_place.odb constraints/txr_top.func.sdc $(TOP_BACKEND) FORCE
-	+$(call record_stamp,$(TOP_RESULTS)/4_cts.odb,$(SLICE_VIEW_FILES))
+$(FLOW_STAMPS)/cts-top: $(TOP_RESULTS)/3_place.odb constraints/txr_top.func.sdc $(TOP_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_RESULTS)/4_cts.odb,$(SLICE_VIEW_FILES))
 
 $(TOP_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts-top
 	$(call top_backend,do-cts)
@@ -273,8 +307,8 @@ $(TOP_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts-top
 grt-top:
 	+$(call locked,txr_top,$(TOP_RESULTS)/5_1_grt.odb)
 
-$(FLOW_STAMPS)/grt-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BACKEND) FORCE
-	+$(call record_stamp,$(TOP_RESULTS)/5_1_grt.odb,$(SLICE_VIEW_FILES))
+$(FLOW_STAMPS)/grt-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_RESULTS)/5_1_grt.odb,$(SLICE_VIEW_FILES))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt-top
 	$(call top_backend,do-5_1_grt)
@@ -282,8 +316,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt-top
 route-top:
 	+$(call locked,txr_top,$(TOP_RESULTS)/5_route.odb)
 
-$(FLOW_STAMPS)/route-top: $(TOP_RESULTS)/5_1_grt.odb $(TOP_BACKEND) FORCE
-	+$(call record_stamp,$(TOP_RESULTS)/5_route.odb,$(SLICE_VIEW_FILES))
+$(FLOW_STAMPS)/route-top: $(TOP_RESULTS)/5_1_grt.odb $(TOP_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_RESULTS)/5_route.odb,$(SLICE_VIEW_FILES))
 
 $(TOP_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route-top
 	$(call top_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -295,8 +329,8 @@ gds-top:
 	+$(call locked,txr_top,$(TOP_RESULTS)/6_final.gds)
 
 $(FLOW_STAMPS)/gds-top: $(TOP_RESULTS)/5_route.odb $(TOP_BACKEND) flow/top_layer_rc.tcl \
-                        scripts/gds_fixed_time.py FORCE
-	+$(call record_stamp,$(TOP_RESULTS)/6_final.gds,$(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds))
+                        scripts/gds_fixed_time.py $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_RESULTS)/6_final.gds,$(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds))
 
 $(TOP_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-top
 	$(call top_backend,do-finish)
@@ -304,10 +338,12 @@ $(TOP_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-top
 	python3 scripts/gds_fixed_time.py $@
 
 # Whole sign-off of the routed top, one whole run on a machine at a time.
-# The bump feed points are written from the final DEF first.
+# The bump feed points are written from the final DEF first. The grade has
+# the same grid, so its DEF must give the points that are written.
 signoff-top: gds-top
-	python3 scripts/bump_sources.py $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final.def --toml signoff/txr_top.common.toml --bumps 36
-	signoff run signoff/txr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	python3 scripts/bump_sources.py $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final.def --toml signoff/txr_top.common.toml \
+	  --bumps 36 $(if $(GRADE),--check)
+	signoff run signoff/txr_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Picture of the routed top, drawn by OpenROAD from the final DEF
 picture-top: gds-top

@@ -64,8 +64,8 @@ METAL_TOP_SYNTH := $(CURDIR)/$(METAL_BUILD)/flow/txr_top/synth
 metal-synth-top: $(METAL_TOP_SYNTH)/txr_top.v
 
 $(METAL_STAMPS)/metal-synth-top: $(METAL_BUILD)/sources.done constraints/txr_top.func.sdc tools/synth.tcl \
-                                 tools/flow.mk FORCE
-	+$(call record_stamp,$(METAL_TOP_SYNTH)/txr_top.v,$(wildcard $(METAL_BUILD)/rtl/*.sv) $(wildcard $(SLICE_VIEW_SLOW)))
+                                 tools/flow.mk $(STAMP_FORCE)
+	$(call record_stamp,$(METAL_TOP_SYNTH)/txr_top.v,$(wildcard $(METAL_BUILD)/rtl/*.sv) $(wildcard $(SLICE_VIEW_SLOW)))
 
 $(METAL_TOP_SYNTH)/txr_top.v: $(METAL_STAMPS)/metal-synth-top
 	mkdir -p $(METAL_TOP_SYNTH)

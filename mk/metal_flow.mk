@@ -23,8 +23,8 @@ top_metal = $(call layout,txr_top,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_top/back
 metal-top:
 	+$(call locked,txr_top,$(TOP_METAL_RESULTS)/6_final.gds)
 
-$(FLOW_STAMPS)/metal-top: $(TOP_RESULTS)/6_final.odb flow/top_metal.tcl $(TOP_BACKEND) FORCE
-	+$(call record_stamp,$(TOP_METAL_RESULTS)/6_1_fill.odb)
+$(FLOW_STAMPS)/metal-top: $(TOP_RESULTS)/6_final.odb flow/top_metal.tcl $(TOP_BACKEND) $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_METAL_RESULTS)/6_1_fill.odb)
 
 $(TOP_METAL_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/metal-top
 	rm -rf $(TOP_METAL_RESULTS) $(TOP_METAL_REPORTS) $(FLOW_BUILD)/txr_top/logs/asap7/txr_top/metal
@@ -33,8 +33,8 @@ $(TOP_METAL_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/metal-top
 	$(call top_metal,run,RUN_SCRIPT=$(CURDIR)/flow/top_metal.tcl RUN_LOG_NAME_STEM=top_metal \
 	  ECO_START_DATABASE=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc)
 
-$(FLOW_STAMPS)/metal-gds-top: $(TOP_METAL_RESULTS)/6_1_fill.odb flow/top_layer_rc.tcl scripts/gds_fixed_time.py FORCE
-	+$(call record_stamp,$(TOP_METAL_RESULTS)/6_final.gds,$(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds))
+$(FLOW_STAMPS)/metal-gds-top: $(TOP_METAL_RESULTS)/6_1_fill.odb flow/top_layer_rc.tcl scripts/gds_fixed_time.py $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_METAL_RESULTS)/6_final.gds,$(SLICE_VIEW_FILES) $(wildcard $(SLICE_RESULTS)/6_final.gds))
 
 $(TOP_METAL_RESULTS)/6_final.gds: $(FLOW_STAMPS)/metal-gds-top
 	$(call top_metal,do-6_report)
@@ -48,8 +48,8 @@ eco-metal-top:
 	+$(call locked,txr_top,$(TOP_ECO_METAL_RESULTS)/6_final.gds)
 
 $(FLOW_STAMPS)/eco-metal-top: $(TOP_METAL_RESULTS)/6_final.gds $(SLICE_ECO_RESULTS)/6_final.gds \
-                              scripts/gds_fixed_time.py FORCE
-	+$(call record_stamp,$(TOP_ECO_METAL_RESULTS)/6_final.gds)
+                              scripts/gds_fixed_time.py $(STAMP_FORCE)
+	$(call record_stamp,$(TOP_ECO_METAL_RESULTS)/6_final.gds)
 
 $(TOP_ECO_METAL_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco-metal-top
 	rm -rf $(TOP_ECO_METAL_RESULTS) $(FLOW_BUILD)/txr_top/logs/asap7/txr_top/eco-metal

@@ -100,6 +100,8 @@ def main():
     parser.add_argument("def_file", help="DEF of the top with its supply straps")
     parser.add_argument("--toml", required=True, help="configuration whose marked block is replaced")
     parser.add_argument("--bumps", type=int, required=True, help="bumps expected on each rail")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the points with the marked block and write nothing")
     arguments = parser.parse_args()
 
     try:
@@ -121,8 +123,23 @@ def main():
         print(f"bump_sources: {path} has no marked block", file=sys.stderr)
         return 1
     head, rest = text.split(BEGIN, 1)
-    tail = rest.split(END, 1)[1].lstrip("\n")
-    path.write_text(head + toml_block(arguments.def_file, entries) + tail)
+    block, tail = rest.split(END, 1)
+
+    # Another layout of the same grid, such as a speed grade's, must give
+    # the same points as the block holds. Comment lines name the DEF and are
+    # not compared.
+    if arguments.check:
+        def points_of(lines):
+            return [line for line in lines if line.strip() and not line.lstrip().startswith("#")]
+        written = points_of(block.splitlines())
+        found = points_of(toml_block(arguments.def_file, entries).splitlines())
+        if written != found:
+            print(f"bump_sources: {arguments.def_file} gives other feed points than {path}", file=sys.stderr)
+            return 1
+        print(f"bump_sources: {arguments.def_file} gives the feed points of {path}")
+        return 0
+
+    path.write_text(head + toml_block(arguments.def_file, entries) + tail.lstrip("\n"))
     return 0
 
 
