@@ -8,10 +8,7 @@
 # ----------------------------------------------------------------------------
 # The period follows the speed grade: 1000 ps, or CORE_PERIOD_PS where the
 # build or the sign-off mode sets it (909 ps for the 1.1 GHz grade g11).
-set core_period 1000
-if {[info exists ::env(CORE_PERIOD_PS)]} {
-  set core_period $::env(CORE_PERIOD_PS)
-}
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
 create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]

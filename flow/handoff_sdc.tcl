@@ -200,15 +200,22 @@ foreach line [lrange $lines 3 end] {
     }
     continue
   }
-  if {[regexp {^(\s*)(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+)(\s+)-(max|min)(\s+)(\S+)(\s.*)$} \
+  # A parameter taken from the environment, such as the speed grade's
+  # period, is written as the value that this session read.
+  if {[regexp {^(\s*)set\s+(\w+)\s+(\[.*::env\(.*\])\s*$} $line -> indent name expression]} {
+    lappend body "${indent}set $name [set ::$name]"
+    continue
+  }
+  if {[regexp {^(\s*)(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+)(\s+)-(max|min)(\s+)(\[[^\]]*\]|\S+)(\s.*)$} \
          $line -> indent command gap name space side space2 budget rest]} {
     if {![dict exists $offsets $name]} { fail "\$$name is used ahead of its arrival request: $line" }
+    set budget [uplevel #0 [list subst $budget]]
     set value [format %8.3f [expr {$budget + [dict get $offsets $name $command $side]}]]
     set clock [dict get $offsets $name clock]
     lappend body "$indent$command$gap-clock $clock$space-$side $value [string trimleft $rest]"
     continue
   }
-  if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}|/opt/signoff} $line]} {
+  if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}|/opt/signoff|::env} $line]} {
     fail "no rule for this line of [file tail $source]: $line"
   }
   lappend body $line

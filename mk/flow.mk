@@ -35,7 +35,8 @@ SLICE_VIEWS   := $(FLOW_BUILD)/txr_slice/views
 SLICE_LAYOUT  := flow/txr_slice/config.mk flow/scan_swap.tcl flow/scan_stitch.tcl \
                  flow/slice_macros.tcl flow/slice_bank_row.tcl flow/slice_pdn.tcl \
                  flow/slice_grid.tcl flow/slice_pins.tcl flow/slice_pick_region.tcl \
-                 flow/tapcell.tcl flow/report_placement.tcl flow/spare_islands.tcl tools/flow.mk
+                 flow/tapcell.tcl flow/report_placement.tcl flow/spare_islands.tcl flow/estimate_rules.tcl \
+                 tools/flow.mk
 SLICE_BACKEND := flow/txr_slice/config.mk flow/txr_slice/backend.mk flow/slice_cts_pre.tcl \
                  flow/slice_cts_post.tcl tools/flow.mk
 
@@ -43,7 +44,7 @@ TOP_SYNTH   := $(FLOW_BUILD)/txr_top/synth
 TOP_RESULTS := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/base
 TOP_LAYOUT  := flow/txr_top/config.mk flow/scan_swap.tcl flow/top_scan_stitch.tcl \
                flow/top_macros.tcl flow/top_pdn.tcl flow/top_pins.tcl flow/tapcell.tcl \
-               flow/report_placement.tcl flow/spare_islands.tcl tools/flow.mk
+               flow/report_placement.tcl flow/spare_islands.tcl flow/estimate_rules.tcl tools/flow.mk
 TOP_BACKEND := flow/txr_top/config.mk flow/txr_top/backend.mk flow/top_clock_tree.tcl \
                flow/top_post_cts.tcl flow/top_shift_mode.tcl constraints/txr_top.shift.sdc tools/flow.mk
 
@@ -206,6 +207,14 @@ $(SLICE_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/timing-slice
 	    TIMING_DATABASE=6_final.odb TIMING_SPEF=6_final.spef \
 	    TIMING_SDC=$(CURDIR)/constraints/txr_slice.$$mode.sdc RUN_LOG_NAME_STEM=6_timing_$$mode) || exit 1; \
 	done
+
+# Worst paths of the pick loop on the routed slice, with the clock arrivals
+# at their launch and capture registers (flow's extraction)
+.PHONY: loop-paths
+loop-paths: gds-slice
+	$(call layout_script,txr_slice,flow/loop_paths.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
+	  LOOP_REPORT=$(SLICE_REPORTS)/loop_paths.txt)
+	cat $(SLICE_REPORTS)/loop_paths.txt
 
 # Views of the routed slice for the top: LEF, and Liberty at the fast,
 # typical and slow corners, one corner in each run. They are written

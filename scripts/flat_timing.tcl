@@ -188,6 +188,13 @@ foreach {check corner min_max} {setup slow max  hold slow min  hold fast min} {
   judge [expr {$worst >= 0}] [format "flat %s %s %s: WNS %.1f ps, TNS %.1f ps" $mode $check $corner $worst $total]
 }
 
+# Closest ends of the whole design, and the worst setup path in full
+foreach {corner min_max} {slow max  fast min} {
+  report_checks -path_delay $min_max -scenes $corner \
+    -group_path_count $::env(FLAT_PATH_COUNT) -endpoint_path_count 1 -format end
+}
+report_checks -path_delay max -scenes slow
+
 # ----------------------------------------------------------------------------
 # Paths across the slice boundary
 # ----------------------------------------------------------------------------

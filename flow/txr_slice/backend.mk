@@ -30,3 +30,10 @@ CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 12
 
+# The grade's setup margin covers the largest amount by which global-route
+# estimates from the extraction rules read an end better than sign-off, of
+# the ends within 100 ps of the worst (17.1 ps on release 1.2's slice).
+ifeq ($(SPEED_GRADE),g11)
+export SETUP_SLACK_MARGIN = 18
+endif
+

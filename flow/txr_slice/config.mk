@@ -82,3 +82,13 @@ export SPARE_ISLANDS         = pick:5:core_clk:u_pick.* \
                                table:6:core_clk:u_queue_table.* \
                                read:4:core_clk:u_read_pipe.* \
                                fifo:3:core_clk:u_out_fifo.*
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The 1.1 GHz grade estimates wires from the extraction rules, which read
+# the clock nets under their spacing rules as extraction does. The layouts
+# of release 1.2 were made with the platform's layer values and keep them.
+ifeq ($(SPEED_GRADE),g11)
+export LAYER_PARASITICS_FILE = $(FLOW_PROJECT)/flow/estimate_rules.tcl
+endif

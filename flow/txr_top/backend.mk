@@ -37,6 +37,14 @@ export SETUP_SLACK_MARGIN   = 80
 export HOLD_SLACK_MARGIN    = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_PROJECT)/flow/top_shift_mode.tcl
 
+# The grade estimates wires from the extraction rules, and its setup margin
+# covers the largest amount by which global route then reads an end better
+# than sign-off, of the ends within 100 ps of the worst (11.5 ps on release
+# 1.2's top).
+ifeq ($(SPEED_GRADE),g11)
+export SETUP_SLACK_MARGIN = 12
+endif
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

@@ -82,3 +82,13 @@ export SPARE_ISLANDS         = merger:3:core_clk:u_merger.g_channel*credit*,u_me
                                miss:1:core_clk:u_miss_port.*,u_spine.a_log* \
                                cpl:1:core_clk:u_spine.cpl_tag_q*,u_spine.south_cpl*,u_spine.a_fill* \
                                inv:1:core_clk:u_spine.inv_*,u_spine.south_inv*,u_spine.a_inv*,u_spine.pop_inv*
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The 1.1 GHz grade estimates wires from the extraction rules, which read
+# the clock nets under their spacing rules as extraction does. The layouts
+# of release 1.2 were made with the platform's layer values and keep them.
+ifeq ($(SPEED_GRADE),g11)
+export LAYER_PARASITICS_FILE = $(FLOW_PROJECT)/flow/estimate_rules.tcl
+endif
