@@ -129,16 +129,17 @@ endef
 HANDOFF_SDC             := $(HANDOFF)/constraints
 HANDOFF_CHECK           := $(HANDOFF)/check
 HANDOFF_JOBS            ?= 4
-HANDOFF_REVISIONS       := base eco metal eco-metal
+HANDOFF_REVISIONS       := base eco metal eco-metal g11
 PORT_SLACK_TOLERANCE_PS := 1
 
 HANDOFF_RUNS_base      := txr_slice txr_top
 HANDOFF_RUNS_eco       := txr_slice-eco txr_top-eco
 HANDOFF_RUNS_metal     := txr_slice txr_top-metal
 HANDOFF_RUNS_eco-metal := txr_slice-eco txr_top-eco-metal
+HANDOFF_RUNS_g11       := txr_slice_g11 txr_top_g11
 HANDOFF_RUNS           := $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_RUNS_$(revision))))
 
-run_level  = $(firstword $(subst -, ,$(1)))
+run_level  = $(firstword $(subst -, ,$(patsubst %_g11,%,$(1))))
 extraction = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 
 # $(call handoff_sdc_files,RUNS)
@@ -222,7 +223,7 @@ mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
 @echo "handoff $(1): $(HANDOFF)/$(1), manifest $(HANDOFF)/$(1)/manifest.txt"
 endef
 
-handoff: handoff-base handoff-eco handoff-metal handoff-eco-metal
+handoff: handoff-base handoff-eco handoff-metal handoff-eco-metal handoff-g11
 
 handoff-base:
 	$(call check_runs,base,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(TOP_RESULTS))
@@ -274,6 +275,21 @@ handoff-eco-metal:
 	$(MAKE) --no-print-directory views-top-eco-metal
 	$(call handoff_sdc,$(HANDOFF_RUNS_eco-metal))
 	$(call write_handoff,eco-metal,-eco,$(SLICE_ECO_RESULTS),$(ECO_SLICE_VIEWS),$(ECO_METAL_TOP_RESULTS),$(TOP_ECO_METAL_VIEWS),-eco-metal)
+
+# The 1.1 GHz grade is its own pair of layouts and runs, built with
+# GRADE=g11 in build/g11. Its top views are written there by the same rule.
+G11_FLOW          := $(CURDIR)/build/g11/flow
+G11_SLICE_RESULTS := $(G11_FLOW)/txr_slice/results/asap7/txr_slice/base
+G11_SLICE_VIEWS   := $(G11_FLOW)/txr_slice/views
+G11_TOP_RESULTS   := $(G11_FLOW)/txr_top/results/asap7/txr_top/base
+G11_TOP_VIEWS     := $(G11_FLOW)/txr_top/views
+
+.PHONY: handoff-g11
+handoff-g11:
+	$(call check_runs,g11,_g11,$(G11_SLICE_RESULTS),$(G11_SLICE_VIEWS),$(G11_TOP_RESULTS))
+	$(MAKE) --no-print-directory views-top-g11
+	$(call handoff_sdc,$(HANDOFF_RUNS_g11))
+	$(call write_handoff,g11,_g11,$(G11_SLICE_RESULTS),$(G11_SLICE_VIEWS),$(G11_TOP_RESULTS),$(G11_TOP_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Check of the hand-off constraints
@@ -344,8 +360,8 @@ check-handoff-sdc:
 
 # The check must fail on a hand-off SDC without the miss inputs' setup
 # budget, on one that names a port that does not exist, on the repository's
-# own constraints, which read the helper, and on a port slack file with one
-# line cut short. The generator must refuse the shift-mode constraints on the
+# own constraints, which read the helper, on a port slack file with one
+# line cut short, and on the grade's file with the 1.0 GHz period. The generator must refuse the shift-mode constraints on the
 # functional timing step, whose endpoint slacks they do not give again.
 HANDOFF_FAIL_REVISION := base
 HANDOFF_FAIL_RUN      := txr_top
@@ -355,11 +371,12 @@ HANDOFF_FAIL_BUDGET   := miss_data[0] (input, max): untimed here
 HANDOFF_FAIL_PORT     := read_sdc: Warning
 HANDOFF_FAIL_HELPER   := reads the sign-off command's helper
 HANDOFF_FAIL_LINE     := is not a port slack
+HANDOFF_FAIL_GRADE    := port slacks differ
 HANDOFF_FAIL_FOLDER   := $(HANDOFF_CHECK)-fail
 
-# $(call expect_failure,CASE,SDC,REFERENCE,MESSAGE)
+# $(call expect_failure,CASE,SDC,REFERENCE,MESSAGE[,REVISION,RUN])
 define expect_failure
-if ($(call check_handoff,$(1),$(HANDOFF)/$(HANDOFF_FAIL_REVISION),txr_top,slow,$(HANDOFF_FAIL_RUN),$(2),$(3),$(HANDOFF_FAIL_FOLDER)/$(1))); then \
+if ($(call check_handoff,$(1),$(HANDOFF)/$(or $(5),$(HANDOFF_FAIL_REVISION)),txr_top,slow,$(or $(6),$(HANDOFF_FAIL_RUN)),$(2),$(3),$(HANDOFF_FAIL_FOLDER)/$(1))); then \
   echo "check-handoff-sdc-fail: the check passed the $(1) case"; exit 1; \
 fi; \
 grep -aqF "$(4)" $(HANDOFF_FAIL_FOLDER)/$(1).log \
@@ -382,6 +399,11 @@ check-handoff-sdc-fail:
 	@$(call expect_failure,port,$(HANDOFF_FAIL_FOLDER)/port.sdc,$(HANDOFF_SDC)/$(HANDOFF_FAIL_RUN)/$(HANDOFF_FAIL_NAME).ports,$(HANDOFF_FAIL_PORT))
 	@$(call expect_failure,helper,constraints/txr_top.func.sdc,$(HANDOFF_SDC)/$(HANDOFF_FAIL_RUN)/$(HANDOFF_FAIL_NAME).ports,$(HANDOFF_FAIL_HELPER))
 	@$(call expect_failure,reference,$(HANDOFF)/$(HANDOFF_FAIL_REVISION)/sdc/$(HANDOFF_FAIL_NAME).sdc,$(HANDOFF_FAIL_FOLDER)/short_line.ports,$(HANDOFF_FAIL_LINE))
+	@sdc=$(HANDOFF)/g11/sdc/$(HANDOFF_FAIL_NAME).sdc; \
+	test -f $$sdc || { echo "check-handoff-sdc-fail: $$sdc is missing"; exit 1; }; \
+	sed 's/^set core_period 909$$/set core_period 1000/' $$sdc > $(HANDOFF_FAIL_FOLDER)/grade_period.sdc; \
+	! cmp -s $$sdc $(HANDOFF_FAIL_FOLDER)/grade_period.sdc || { echo "check-handoff-sdc-fail: the edit of $$sdc changed nothing"; exit 1; }
+	@$(call expect_failure,grade_period,$(HANDOFF_FAIL_FOLDER)/grade_period.sdc,$(HANDOFF_SDC)/txr_top_g11/$(HANDOFF_FAIL_NAME).ports,$(HANDOFF_FAIL_GRADE),g11,txr_top_g11)
 	@if SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(HANDOFF_FAIL_RUN)/timing/func/SS CONSTRAINTS=constraints/txr_top.shift.sdc \
 	     HANDOFF_SDC=$(HANDOFF_FAIL_FOLDER)/generator.sdc PORT_SLACKS=$(HANDOFF_FAIL_FOLDER)/generator.ports \
 	     TOLERANCE_PS=$(PORT_SLACK_TOLERANCE_PS) openroad -no_splash -no_init -threads 1 -exit flow/handoff_sdc.tcl \

@@ -34,6 +34,7 @@ export HOLD_SLACK_MARGIN  = 12
 # estimates from the extraction rules read an end better than sign-off, of
 # the ends within 100 ps of the worst (17.1 ps on release 1.2's slice).
 ifeq ($(SPEED_GRADE),g11)
-export SETUP_SLACK_MARGIN = 18
+export SETUP_SLACK_MARGIN   = 18
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_PROJECT)/flow/slice_case_analysis.tcl
 endif
 
