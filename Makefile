@@ -32,4 +32,5 @@ help:
 -include tools/flat.mk
 -include mk/flat.mk
 -include mk/hold_classes.mk
+-include mk/spread.mk
 -include mk/grade.mk

@@ -1030,7 +1030,64 @@ as built. The slices are
 not touched. The revision is delivered as ``txr_top-metal``, with the base
 slices, and as ``txr_top-eco-metal``, with the slices of the ECO revision.
 
-16 Revision status
+16 Speed grade g11
+==================
+
+16.1 Clocks and budgets
+-----------------------
+
+The grade ``g11`` runs ``core_clk`` at 1.1 GHz. It is a second layout of the
+base revision's RTL, macros, outlines, spare islands, scan chains and pins.
+Every port budget keeps its share of the cycle, rounded up to the
+picosecond, and counts from the mean clock arrival at the registers as at
+1.0 GHz. The following table lists the figures that differ.
+
+==================================== =========== ===========
+Item                                 1.0 GHz     ``g11``
+==================================== =========== ===========
+``core_clk`` period                  1000 ps     909 ps
+``csr_clk`` period                   2000 ps     1818 ps
+``miss_`` in, ``miss_ready`` out     450 ps      410 ps
+``cpl_`` in, ``inv_`` in             400 ps      364 ps
+``inv_ready`` out                    400 ps      364 ps
+``refetch`` out, credits in          500, 450 ps 455, 410 ps
+``axil_`` each way                   900 ps      819 ps
+``csr_phase`` out                    500 ps      455 ps
+Ring macro power                     2.5 mW      2.75 mW
+==================================== =========== ===========
+
+The constraints hold the shares, in thousandths of the cycle, and take the
+period from the build or the sign-off mode (``CORE_PERIOD_PS``). The slice's
+pins keep 300 ps of the cycle outside the slice at either grade, since that
+time is the top's register and short wire beside the pin. Uncertainty, OCV,
+corners, the shift mode, the insertion and skew budgets and the drop split
+are those of the 1.0 GHz design.
+
+16.2 Layout of the grade
+------------------------
+
+The grade is synthesized and laid out by the same scripts with the grade's
+period. Three settings differ, each for a measured cause.
+
+* Wires are estimated from the extraction rules that the final extraction
+  and sign-off use, at both levels. The platform's values read the top's
+  double-spaced clock nets about 20% heavier than extraction at global
+  route, which put the port registers' clocks about 30 ps late.
+* The setup margin of each level's repair covers the largest amount by
+  which global route reads an end better than sign-off, among the ends
+  within 100 ps of the worst: 18 ps for the slice and 12 ps for the top,
+  in place of 10 and 80 ps at 1.0 GHz.
+* The timing views time the inputs of a gate one at a time, as sign-off
+  does. Otherwise the view's minimum period assumes that inputs carrying
+  one signal switch together wherever the parent might hold a port
+  constant, and the slice's view claimed 938.7 ps where sign-off found
+  the slice closing at about 863 ps.
+
+No clock is skewed on purpose at the grade, and the pick loop needed no
+change of its tree. Its launch and capture clock arrivals and its worst
+paths at each layout of the grade are given in the grade's run record.
+
+17 Revision status
 ==================
 
 The RTL of the base revision is frozen at commit 7ba7679, the last RTL change

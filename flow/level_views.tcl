@@ -17,6 +17,11 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
 # Timing view
+# Timer settings of the views, where a level's settings name a file
+if {[info exists ::env(VIEWS_TIMER_TCL)]} {
+  source $::env(VIEWS_TIMER_TCL)
+}
+
 set corner $::env(CORNERS)
 set views $::env(VIEWS_DIR)
 file mkdir $views

@@ -43,7 +43,7 @@ early-slice:
 	@test -f $(EARLY_SLICE_DATABASE) \
 	  || { echo "early-slice: FAIL, no placed slice ($(EARLY_SLICE_DATABASE)); run make place-slice"; exit 1; }
 	$(call early_locked_def,txr_slice,$(EARLY_SLICE_DATABASE))
-	$(call early_run,txr_slice,$(EARLY_BUILD)/txr_slice.def)
+	$(call early_run,txr_slice$(GRADE_SUFFIX),$(EARLY_BUILD)/txr_slice.def)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -60,4 +60,4 @@ early-top: synth-top
 
 .PHONY: early-top-run
 early-top-run:
-	$(call early_run,txr_top,$(EARLY_TOP_INPUT))
+	$(call early_run,txr_top$(GRADE_SUFFIX),$(EARLY_TOP_INPUT))

@@ -38,7 +38,7 @@ SLICE_LAYOUT  := flow/txr_slice/config.mk flow/scan_swap.tcl flow/scan_stitch.tc
                  flow/tapcell.tcl flow/report_placement.tcl flow/spare_islands.tcl flow/estimate_rules.tcl \
                  tools/flow.mk
 SLICE_BACKEND := flow/txr_slice/config.mk flow/txr_slice/backend.mk flow/slice_cts_pre.tcl \
-                 flow/slice_cts_post.tcl flow/slice_case_analysis.tcl tools/flow.mk
+                 flow/slice_cts_post.tcl tools/flow.mk
 
 TOP_SYNTH   := $(FLOW_BUILD)/txr_top/synth
 TOP_RESULTS := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/base
@@ -224,6 +224,7 @@ views-slice slice-views:
 	+$(call locked,txr_slice,$(SLICE_VIEWS)/txr_slice.lef)
 
 $(FLOW_STAMPS)/views-slice: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc flow/level_views.tcl \
+                            tools/views_timer.tcl \
                             $(SLICE_BACKEND) $(STAMP_FORCE)
 	$(call record_stamp,$(SLICE_VIEWS)/txr_slice.lef,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
 

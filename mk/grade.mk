@@ -10,7 +10,7 @@ GRADE_TARGETS := synth-slice place-slice cts-slice grt-slice route-slice gds-sli
                  signoff-slice signoff-top own-checks \
                  check-flow-slice check-flow-top check-floorplan early-slice early-top \
                  equiv-slice equiv-top equiv-top-routed flat-timing ir-sum scan-shift \
-                 check-reset-netlist check-slvt hold-classes loop-paths views-top
+                 check-reset-netlist check-slvt hold-classes loop-paths views-top timer-spread
 
 .PHONY: $(addsuffix -g11,$(GRADE_TARGETS)) signoff-g11
 

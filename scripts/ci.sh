@@ -40,6 +40,12 @@ step early-slice            make early-slice
 step early-top              make early-top
 step equiv-top              make equiv-top
 
+# The 1.1 GHz grade: placement of its slice with the flow checks, and the
+# early checks of both its levels
+step flow-slice-g11         make check-flow-slice-g11 check-floorplan-g11
+step early-slice-g11        make early-slice-g11
+step early-top-g11          make early-top-g11
+
 # Floorplan and scan targets, and the check failing on a bad input
 step floorplan-slice        make check-floorplan
 step floorplan-bad-input    make check-floorplan-fail

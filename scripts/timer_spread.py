@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--window", type=float, default=150.0,
                         help="endpoints within this many ps of the worst sign-off slack of their class")
     parser.add_argument("--worst", type=int, default=3, help="endpoints listed for each class")
+    parser.add_argument("--margin-window", type=float, default=100.0,
+                        help="ends within this many ps of the worst sign-off slack of all, for the repair margin")
     arguments = parser.parse_args()
 
     try:
@@ -120,6 +122,12 @@ def main():
         print(f"{name:24} {len(near):6d} {worst:15.1f} {min(f for _, f, _ in ends):11.1f} "
               f"{statistics.mean(spreads):12.1f} {min(spreads):8.1f} {max(spreads):8.1f}")
         rows.append((name, sorted(near)[:arguments.worst]))
+    # The repair margin must cover the ends that the flow reads better than
+    # sign-off among those that sign-off finds close to the worst.
+    worst = min(signoff[end][0] for end in common)
+    close = [signoff[end][0] - flow[end][0] for end in common if signoff[end][0] <= worst + arguments.margin_window]
+    print(f"ends within {arguments.margin_window:g} ps of the worst sign-off slack ({worst:.1f} ps): {len(close)}, "
+          f"mean spread {statistics.mean(close):.1f} ps, flow better than sign-off by up to {max(0.0, -min(close)):.1f} ps")
     print()
     print(f"{'endpoint':58} {'sign-off':>9} {'flow':>9} {'spread':>8}")
     for name, near in rows:

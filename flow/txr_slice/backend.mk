@@ -34,7 +34,17 @@ export HOLD_SLACK_MARGIN  = 12
 # estimates from the extraction rules read an end better than sign-off, of
 # the ends within 100 ps of the worst (17.1 ps on release 1.2's slice).
 ifeq ($(SPEED_GRADE),g11)
-export SETUP_SLACK_MARGIN   = 18
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_PROJECT)/flow/slice_case_analysis.tcl
+export SETUP_SLACK_MARGIN = 18
 endif
 
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The grade's timing views time the inputs of a gate one at a time, as
+# sign-off does. With the timer's default, inputs that carry one signal
+# switch together wherever the parent might hold a port constant, and the
+# first grade slice's view claimed a minimum period of 938.7 ps where its
+# own sessions and sign-off found 882 and 863 ps.
+ifeq ($(SPEED_GRADE),g11)
+export VIEWS_TIMER_TCL = $(FLOW_PROJECT)/tools/views_timer.tcl
+endif

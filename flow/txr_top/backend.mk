@@ -55,3 +55,12 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_PROJECT)/flow/top_layer_rc.tcl
 SLICE_GDS = $(FLOW_BUILD)/txr_slice/results/asap7/txr_slice/base/6_final.gds
 export ADDITIONAL_GDS  = $(wildcard $(SLICE_GDS))
 export GDS_ALLOW_EMPTY = fakeregfile.*$(if $(wildcard $(SLICE_GDS)),,|txr_slice)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The grade's timing views time the inputs of a gate one at a time, as
+# sign-off does (see the slice's settings).
+ifeq ($(SPEED_GRADE),g11)
+export VIEWS_TIMER_TCL = $(FLOW_PROJECT)/tools/views_timer.tcl
+endif
