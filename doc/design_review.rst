@@ -12,7 +12,8 @@ recomputed its budgets, and reported only faults that it could show with a
 failing case. A second reading of the plan later added the cases R-11 to R-14.
 Nothing was run for either reading. The plan was fixed as the table says, and
 the fix is in the Blencathra-TXR Specification. The cases R-15 to R-17
-concern the spare cells and the metal revision of release 1.1.
+concern the spare cells and the metal revision of release 1.1, and R-18 to
+R-22 the 1.1 GHz grade of release 1.3.
 
 2 Findings
 ==========
@@ -97,4 +98,22 @@ R-17  STATUS[2] cannot protect the fetcher's            medium   STATUS[2] is sp
       credit looks like a due one and is counted. It             protection, and the fetcher must detect its own
       flags only when the channel next goes idle, or             overflow (Specification 15.3, Interface 8.1).
       never if the fetcher drops a refetch.
+R-18  The grade's ring macros were counted at the       high     The grade's slice limits count 2.75 mW for each  drop check of txr_slice_g11 and the summed drop
+      1.0 GHz power of 2.5 mW. At 1.1 GHz a macro that           ring macro, and the grid is checked again at     of the grade, with the macro power named
+      reads and writes every cycle draws about 2.75 mW,          the grade (Specification 16.1).                  (runs/grade_g11.rst, section 5)
+      so the slice's drop check counts about 10% too
+      little current in the macro rows.
+R-19  Useful skew cannot recover the pick loop: skew    high     No skew on the loop or on a port register. The   loop arrivals and worst paths of each grade
+      that helps ready[i] to ready[j] costs j to i the           loop's levers are its tree, sizing and VT        layout (runs/grade_g11.rst, section 3)
+      same, and skew on a port register fights its port          swap; useful skew is allowed only where the
+      budget.                                                    next stage has slack (Specification 16.2).
+R-20  The top's forecast ranked paths by their 1.0 GHz  medium   Each class's loss at the grade is given, and     worst path of each class of the top at the
+      slack, but classes lose different amounts: 46 ps           the top starts at no worse than about +43 ps.    grade (runs/grade_g11.rst, section 4)
+      on outputs, 50 to 55 on inputs, 91 from register
+      to register and 100 on AXI4-Lite.
+R-21  The grade's base release was not defined.         low      The grade is the design of Specification 14      floorplan check of the grade's placed slice and
+                                                                 with the top's hold repaired in both modes       top (own checks of the grade, run release-1.3)
+                                                                 and a 10 ps hold margin (release 1.2).
+R-22  Budgets rounded down give the inside 0.1 ps       low      Every grade budget is rounded up, to 410 and     none: the locked limits and the constraints
+      more than the share (409.05 and 818.1 ps).                 819 ps (Specification 16.1).                     hold the rounded-up figures
 ===== ================================================= ======== ================================================ ===============================================

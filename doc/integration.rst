@@ -25,6 +25,13 @@ metal revision of the top, made by rewiring the top's spare cells (section
 11). The metal revision is delivered with the base slices as
 ``txr_top-metal`` and with the ECO slices as ``txr_top-eco-metal``.
 
+Release 1.3 adds the 1.1 GHz speed grade ``g11`` of the base revision: the
+same RTL, pins, outlines and abstract, laid out again at both levels with
+``core_clk`` at 909 ps (``txr_slice_g11`` and ``txr_top_g11``). Its port
+budgets keep their share of the shorter cycle (section 6), and its hand-off
+files are the revision ``g11`` of ``make handoff``. The grade has no ECO or
+metal revision.
+
 2 Hand-off files
 ================
 
@@ -220,26 +227,33 @@ minimum outside delay is 0 ps. Every input is driven by
 30 ps for setup and 8 ps for hold, and cell and net delays are derated by 5%
 either way.
 
-The budgets of the ``func`` mode are listed in the following table.
+The budgets of the ``func`` mode are listed in the following table for
+each grade. At the grade each budget keeps its share of the cycle, rounded
+up to the picosecond, and a chip clocked at 1.1 GHz must meet the grade's
+column with the grade's views.
 
-============================================= ========== ========== ==========
-Ports                                         Clock      Input      Output
-============================================= ========== ========== ==========
-``miss_valid``, ``miss_data``, ``miss_ready`` core_clk   450 ps     450 ps
-``cpl_valid``, ``cpl_tag``                    core_clk   400 ps
-``inv_valid``, ``inv_queue``, ``inv_ready``   core_clk   400 ps     400 ps
-``refetchN_valid``, ``refetchN_data``         core_clk              500 ps
-``refetchN_credit``                           core_clk   450 ps
-``csr_phase``                                 core_clk              500 ps
-``axil_``                                     csr_clk    900 ps     900 ps
-``scan_in``, ``scan_out``                     core_clk   500 ps     500 ps
-============================================= ========== ========== ==========
+============================================= ========== ============= =============
+Ports                                         Clock      1.0 GHz       ``g11``
+                                                         in, out       in, out
+============================================= ========== ============= =============
+``miss_valid``, ``miss_data``, ``miss_ready`` core_clk   450, 450 ps   410, 410 ps
+``cpl_valid``, ``cpl_tag``                    core_clk   400 ps        364 ps
+``inv_valid``, ``inv_queue``, ``inv_ready``   core_clk   400, 400 ps   364, 364 ps
+``refetchN_valid``, ``refetchN_data``         core_clk   500 ps out    455 ps out
+``refetchN_credit``                           core_clk   450 ps        410 ps
+``csr_phase``                                 core_clk   500 ps out    455 ps out
+``axil_``                                     csr_clk    900, 900 ps   819, 819 ps
+``scan_in``, ``scan_out``                     core_clk   500, 500 ps   500, 500 ps
+============================================= ========== ============= =============
 
-``csr_clk`` has a 2 ns period. The scan ports are checked for hold only in
-this mode, because ``scan_en`` is 0. ``core_rst_n`` and ``csr_rst_n`` have
-no clocked budget and no hold check. The wire from each pin to its
-synchronizer must stay within 1000 ps. In the ``shift`` mode every port has
-2000 ps of the 10 ns period outside the block.
+``csr_clk`` has a period of 2 ns, and of 1.818 ns at the grade. The scan
+ports are checked for hold only in this mode, because ``scan_en`` is 0.
+``core_rst_n`` and ``csr_rst_n`` have no clocked budget and no hold check.
+The wire from each pin to its synchronizer must stay within one
+``core_clk`` cycle. In the ``shift`` mode every port has 2000 ps of the
+10 ns period outside the block at either grade. The 1.0 GHz block was
+timed only against the 1.0 GHz column, and the grade's block only against
+its own.
 
 Inside the block, every slice pin faces a register of the top placed beside
 it, and 300 ps of each cycle lie outside the slice in both modes.

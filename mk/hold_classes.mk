@@ -2,10 +2,10 @@
 # hold_classes.mk  Hold buffers and hold slack of the top by path class
 # ============================================================================
 
-HOLD_BUILD   ?= $(CURDIR)/build/hold_classes/$(HOLD_LABEL)
+HOLD_BUILD   ?= $(GRADE_BUILD)/hold_classes/$(HOLD_LABEL)
 HOLD_LABEL   ?= current
 HOLD_VARIANT ?= base
-HOLD_SIGNOFF ?= $(CURDIR)/build/signoff/txr_top
+HOLD_SIGNOFF ?= $(CURDIR)/build/signoff/txr_top$(GRADE_SUFFIX)
 HOLD_RESULTS  = $(FLAT_FLOW)/txr_top/results/asap7/txr_top/$(HOLD_VARIANT)
 
 hold_role = $(if $(filter FF,$(1)),fast,slow)

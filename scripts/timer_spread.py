@@ -40,6 +40,10 @@ def endpoint_class(end, start):
     for name, pattern in START_CLASSES:
         if re.search(pattern, start):
             return name
+    if "/" not in end:
+        return "other outputs"
+    if "/" not in start:
+        return "other inputs"
     return "register to register"
 
 
