@@ -20,6 +20,10 @@ FLAT_SLICE_COPIES        ?= 8
 FLAT_UNANNOTATED_MAX_PCT ?= 1
 FLAT_PATH_COUNT          ?= 5
 
+# The grade is timed as its views and sign-off time it, each gate input
+# alone. Release 1.2's figures were taken with the timer's default.
+FLAT_TIMER_TCL ?= $(if $(GRADE),$(CURDIR)/tools/gate_inputs.tcl)
+
 # A layout run holds its level's lock for the whole run.
 FLAT_LOCK_WAIT_S ?= 1800
 
@@ -118,7 +122,7 @@ flat_timing_vars = FLAT_STEP=timing FLAT_MODE=$(1) FLAT_SDC=$(CURDIR)/constraint
   FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SOURCE="$(FLAT_SOURCE)" FLAT_SLICE_COPIES=$(FLAT_SLICE_COPIES) \
   FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) FLAT_CORE_INSERTION_PS=$(FLAT_CORE_INSERTION_PS) \
   FLAT_CSR_INSERTION_PS=$(FLAT_CSR_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
-  FLAT_UNANNOTATED_MAX_PCT=$(FLAT_UNANNOTATED_MAX_PCT)
+  FLAT_UNANNOTATED_MAX_PCT=$(FLAT_UNANNOTATED_MAX_PCT) FLAT_TIMER_TCL=$(FLAT_TIMER_TCL)
 
 flat-timing: flat-inputs
 	status=0; \

@@ -224,7 +224,7 @@ views-slice slice-views:
 	+$(call locked,txr_slice,$(SLICE_VIEWS)/txr_slice.lef)
 
 $(FLOW_STAMPS)/views-slice: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.func.sdc flow/level_views.tcl \
-                            tools/views_timer.tcl \
+                            tools/gate_inputs.tcl \
                             $(SLICE_BACKEND) $(STAMP_FORCE)
 	$(call record_stamp,$(SLICE_VIEWS)/txr_slice.lef,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
 

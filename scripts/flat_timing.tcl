@@ -141,6 +141,9 @@ if {!$ideal} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLAT_SDC)
+if {[info exists ::env(FLAT_TIMER_TCL)] && $::env(FLAT_TIMER_TCL) ne ""} {
+  source $::env(FLAT_TIMER_TCL)
+}
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 }

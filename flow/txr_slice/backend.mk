@@ -46,5 +46,5 @@ endif
 # first grade slice's view claimed a minimum period of 938.7 ps where its
 # own sessions and sign-off found 882 and 863 ps.
 ifeq ($(SPEED_GRADE),g11)
-export VIEWS_TIMER_TCL = $(FLOW_PROJECT)/tools/views_timer.tcl
+export VIEWS_TIMER_TCL = $(FLOW_PROJECT)/tools/gate_inputs.tcl
 endif

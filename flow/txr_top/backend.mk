@@ -62,5 +62,5 @@ export GDS_ALLOW_EMPTY = fakeregfile.*$(if $(wildcard $(SLICE_GDS)),,|txr_slice)
 # The grade's timing views time the inputs of a gate one at a time, as
 # sign-off does (see the slice's settings).
 ifeq ($(SPEED_GRADE),g11)
-export VIEWS_TIMER_TCL = $(FLOW_PROJECT)/tools/views_timer.tcl
+export VIEWS_TIMER_TCL = $(FLOW_PROJECT)/tools/gate_inputs.tcl
 endif
