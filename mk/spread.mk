@@ -25,7 +25,7 @@ timer-spread-level:
 timer-spread:
 	status=0; \
 	for level in txr_slice txr_top; do \
-	  run=build/signoff/$$level$(GRADE_SUFFIX); \
+	  run=build/signoff/$${level}$(GRADE_SUFFIX); \
 	  $(call dry_lock,$(FLOW_BUILD)/$$level.lock) $(MAKE) --no-print-directory timer-spread-level SPREAD_LEVEL=$$level || status=1; \
 	  for stage in grt final; do \
 	    for check in setup hold; do \
