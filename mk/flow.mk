@@ -361,7 +361,7 @@ picture-top: gds-top
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
 	  PICTURE_SLICE_LEF=$(SLICE_VIEWS)/txr_slice.lef PICTURE_FILE=$(FLOW_BUILD)/txr_top/picture/txr_top.png \
 	  openroad -exit flow/top_picture.tcl > $(FLOW_BUILD)/txr_top/picture/picture.log 2>&1
-	cp $(FLOW_BUILD)/txr_top/picture/txr_top.png doc/images/txr_top.png
+	cp $(FLOW_BUILD)/txr_top/picture/txr_top.png doc/images/txr_top$(GRADE_SUFFIX).png
 
 # Pictures of the routed slice and of the top's spine centre, around the
 # merger and the CSR block, with the spare islands highlighted

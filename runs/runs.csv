@@ -65,3 +65,14 @@ release-1.2,2026-12-22,txr_top,sign-off,142.6,0.0,10.7,,0,3097.0,f7d6708,"--reco
 release-1.2,2026-12-22,txr_top-eco,sign-off,142.6,0.0,10.7,,0,3097.0,f7d6708,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks"
 release-1.2,2026-12-22,txr_top-metal,sign-off,142.6,0.0,10.7,,0,3097.0,f7d6708,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks; 143 nets rerouted, no cell changed"
 release-1.2,2026-12-22,txr_top-eco-metal,sign-off,142.6,0.0,10.7,,0,3097.0,f7d6708,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks"
+spread-1,2026-12-22,txr_top,sign-off --only,142.6,0.0,10.7,,,3097.0,5a0e243,"release 1.2's layouts rebuilt byte for byte; flow timer against sign-off by endpoint class: refetch outputs read 39.4 ps short at global route, 23.2 ps on the final layout"
+spread-1,2026-12-22,txr_slice,sign-off --only,66.8,0.0,8.4,,,3974.5,5a0e243,"flow timer against sign-off: 38.3 ps short on average at global route within 100 ps of the worst"
+spread-1-grade-settings,2026-12-22,txr_top,sign-off --only,112.0,0.0,3.6,,,,5a0e243,"release 1.2's top from its placement with the grade's estimates and 12 ps setup margin: 1,762 hold buffers; shift hold +3.6 ps at axil_awaddr[8]; outside the build, not committed"
+g11-0,2026-12-22,txr_slice_g11,sign-off --only,45.2,0.0,,,,,6a657bd,"1.0 GHz flow at 909 ps, margins 10 and 80 ps, platform wire values"
+g11-0,2026-12-22,txr_top_g11,sign-off --only,83.8,0.0,10.5,,,,6a657bd,"flat with these runs' parasitics +20.4 ps setup, +7.8 ps hold"
+g11-1,2026-12-22,txr_slice_g11,sign-off --only,46.3,0.0,11.0,,,,3cd1a62,"estimates from the extraction rules, setup margin 18 ps"
+g11-1,2026-12-22,txr_top_g11,sign-off --only,49.1,0.0,9.6,,,,3cd1a62,"setup margin 12 ps; min_period failed by 29.7 ps at the slice clock pins: slice view 938.7 ps"
+g11-2,2026-12-22,txr_slice_g11,flow,33.3,0.0,,,,,d03583f,"global-route repair with scan_en held low; slice view 936.3 ps; reverted"
+g11-3,2026-12-22,txr_slice_g11,flow,26.7,0.0,,,,,d03583f,"read clock of each bank four delay cells later; slice view 933.2 ps; not committed"
+g11-4,2026-12-22,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,672c243,"views with each gate input timed alone (slice view 870.9 ps): SIGNOFF PASS, 28 checks, drop 0.27% with 2.75 mW macros"
+g11-4,2026-12-22,txr_top_g11,sign-off,80.3,0.0,8.7,,0,3078.5,672c243,"28 passed, equiv failed: 15 csr_clk spare flops undecided (tool row); own checks pass, flat +41.6/+8.7 ps, 2,047 hold buffers, power 349.9 mW"
