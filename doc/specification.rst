@@ -1102,4 +1102,5 @@ weakness of release 1.0, because in four-state runs of the top they never
 started. Both touch assertions only, and the synthesized netlists are
 unchanged. The ECO revision and the metal revision change the RTL only
 through patches applied to a copy, and the spare cells of both levels are
-added in the layout, not in the RTL.
+added in the layout, not in the RTL. The 1.1 GHz grade of release 1.3 uses
+the frozen RTL unchanged.
