@@ -530,3 +530,29 @@ it as not caught and fails.
 The metal revision was not simulated at gate level, and its mutant draws
 used the default seed only. The protocol models of the Blencathra-TXR
 Protocol Check do not model the credit drop or ``STATUS[2]``.
+
+9 Speed grade g11
+=================
+
+The grade runs both testbenches unchanged, with the clock at the grade's
+909 ps period, which the sign-off command applies from each grade's design
+description. In the whole sign-off runs of the grade (run g11-4) every
+testbench run passed on the RTL and on the netlists, and the figures are
+those of the 1.0 GHz design, as listed in the following table.
+
+================================== ============== ==============
+Figure                             ``txr_slice``  ``txr_top``
+================================== ============== ==============
+Log and replay rate per 1,000      1,000, 1,000   \-
+Refetch rate per 1,000             \-             2,000
+Completion to refetch              \-             12 cycles
+Line and branch coverage           100%, 100%     100%, 100%
+Mutants caught, all and control    100%, 100%     100%, 95%
+================================== ============== ==============
+
+The sign-off command drew and ran the mutants again for each of the
+grade's configurations. The grade's netlists differ from the 1.0 GHz ones,
+since synthesis maps for 909 ps, and its gate-level runs passed. The
+assertion runs from unknown and random starts and the planted
+faults of ``mk/assertions.mk`` were not repeated at the grade, because
+they run the RTL, which is the same.
