@@ -29,6 +29,20 @@ txr_slice-eco,setup_slack_ns,0.066833
 txr_slice-eco,synth_cells,23962
 txr_slice-eco,timed_endpoints,20366
 txr_slice-eco,wire_length_um,186613
+txr_slice_g11,bench_log_rate_milli,1000
+txr_slice_g11,bench_replay_rate_milli,1000
+txr_slice_g11,cell_area_um2,3990.6
+txr_slice_g11,core_area_um2,8298.62
+txr_slice_g11,die_area_um2,8698.34
+txr_slice_g11,excepted_endpoints,0
+txr_slice_g11,exceptions,2
+txr_slice_g11,hold_slack_ns,0.011044
+txr_slice_g11,period_ns,0.909
+txr_slice_g11,power_mw,43.0308
+txr_slice_g11,setup_slack_ns,0.046305
+txr_slice_g11,synth_cells,23682
+txr_slice_g11,timed_endpoints,20366
+txr_slice_g11,wire_length_um,186661
 txr_top,bench_busy_end_ns,5106
 txr_top,bench_busy_start_ns,4106
 txr_top,bench_cpl_latency_cycles,12
@@ -103,3 +117,21 @@ txr_top-metal,setup_slack_ns,0.142641
 txr_top-metal,synth_cells,11074
 txr_top-metal,timed_endpoints,17237
 txr_top-metal,wire_length_um,199916
+txr_top_g11,bench_busy_end_ns,4641
+txr_top_g11,bench_busy_start_ns,3732
+txr_top_g11,bench_cpl_latency_cycles,12
+txr_top_g11,bench_cycles,6525
+txr_top_g11,bench_refetch_rate_milli,2000
+txr_top_g11,cell_area_um2,3078.45
+txr_top_g11,core_area_um2,90871
+txr_top_g11,die_area_um2,92280.9
+txr_top_g11,excepted_endpoints,24
+txr_top_g11,exceptions,10
+txr_top_g11,hold_slack_ns,0.008716
+txr_top_g11,max_delays_ns,1.909
+txr_top_g11,period_ns,0.909
+txr_top_g11,power_mw,349.883
+txr_top_g11,setup_slack_ns,0.080311
+txr_top_g11,synth_cells,11059
+txr_top_g11,timed_endpoints,17231
+txr_top_g11,wire_length_um,202950
