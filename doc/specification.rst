@@ -1077,8 +1077,8 @@ period. Three settings differ, each for a measured cause.
   which global route reads an end better than sign-off, among the ends
   within 100 ps of the worst: 18 ps for the slice and 12 ps for the top,
   in place of 10 and 80 ps at 1.0 GHz.
-* The timing views time the inputs of a gate one at a time, as sign-off
-  does. Otherwise the view's minimum period assumes that inputs carrying
+* The timing views and the flat timing of both levels time the inputs of a
+  gate one at a time, as sign-off does. Otherwise the view's minimum period assumes that inputs carrying
   one signal switch together wherever the parent might hold a port
   constant, and the slice's view claimed 938.7 ps where sign-off found
   the slice closing at about 863 ps.
