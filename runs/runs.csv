@@ -76,3 +76,11 @@ g11-2,2026-12-22,txr_slice_g11,flow,33.3,0.0,,,,,d03583f,"global-route repair wi
 g11-3,2026-12-22,txr_slice_g11,flow,26.7,0.0,,,,,d03583f,"read clock of each bank four delay cells later; slice view 933.2 ps; not committed"
 g11-4,2026-12-22,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,672c243,"views with each gate input timed alone (slice view 870.9 ps): SIGNOFF PASS, 28 checks, drop 0.27% with 2.75 mW macros"
 g11-4,2026-12-22,txr_top_g11,sign-off,80.3,0.0,8.7,,0,3078.5,672c243,"28 passed, equiv failed: 15 csr_clk spare flops undecided (tool row); own checks pass, flat +41.6/+8.7 ps, 2,047 hold buffers, power 349.9 mW"
+release-1.3,2026-12-22,txr_slice,sign-off,66.8,0.0,8.4,,0,3974.5,672c243,"make signoff from a clean checkout (--record): SIGNOFF PASS, 28 checks; --release: SIGNOFF PASS, 29 checks; every file byte-identical to release 1.2"
+release-1.3,2026-12-22,txr_top,sign-off,142.6,0.0,10.7,,0,3097.0,672c243,"--record: SIGNOFF PASS, 29 checks; --release: SIGNOFF PASS, 30 checks"
+release-1.3,2026-12-22,txr_slice-eco,sign-off,66.8,0.0,8.4,,0,3974.5,672c243,"--record: SIGNOFF PASS, 29 checks; --release: SIGNOFF PASS, 30 checks"
+release-1.3,2026-12-22,txr_top-eco,sign-off,142.6,0.0,10.7,,0,3097.0,672c243,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks"
+release-1.3,2026-12-22,txr_top-metal,sign-off,142.6,0.0,10.7,,0,3097.0,672c243,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks"
+release-1.3,2026-12-22,txr_top-eco-metal,sign-off,142.6,0.0,10.7,,0,3097.0,672c243,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks"
+release-1.3,2026-12-22,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,672c243,"--record: SIGNOFF PASS, 28 checks; --release: SIGNOFF PASS, 29 checks; files equal to run g11-4"
+release-1.3,2026-12-22,txr_top_g11,sign-off,80.3,0.0,8.7,,0,3078.5,672c243,"--record: SIGNOFF OPEN on the equiv tool row (15 csr_clk spare flops undecided), 28 passed; --release: FAIL on that item, 29 passed; own routed-top proof passes"
