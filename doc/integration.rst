@@ -184,7 +184,8 @@ straps and uses M7 over the slices to reach its north and south pins.
 5 Clocks
 ========
 
-``core_clk`` enters at the southwest corner and must be a 1.0 GHz clock.
+``core_clk`` enters at the southwest corner and must be a 1.0 GHz clock,
+or a 1.1 GHz clock for the grade ``g11``.
 The block's tree runs as a trunk to the spine centre and then as a balanced
 tree to the eight slice clock pins and the spine's registers. ``csr_clk`` is
 generated inside the block by a clock gate that passes every other
@@ -192,25 +193,23 @@ generated inside the block by a clock gate that passes every other
 the ``axil_`` ports on the ``core_clk`` edges that end a cycle in which
 ``csr_phase`` is high.
 
-The measured insertion and skew of the base revision are listed in the
-following table. The flat figures come from ``make flat-timing`` in the
-clean checkout's ``make signoff`` (run release-1) on the netlists and
-parasitics of its whole runs. The level figures come from the earlier whole
-runs slice-signoff-2 and top-signoff-2 and count only the registers of their
-own level. The top has since been laid out again with its present grid, and
-its port registers now lie at a mean of 444.8 ps (release-1).
+The measured insertion and skew of the base revision and of the grade are
+listed in the following table, all from run release-1.3. The flat figures
+come from ``make flat-timing`` on the netlists and parasitics of its whole
+runs. The level figures come from the sign-off runs and count only the
+registers of their own level.
 
-===================================== ============ ==================== ===================
-Figure at SS                          Budget       Measured             Run
-===================================== ============ ==================== ===================
-``core_clk`` insertion, flat          ≤ 600 ps     500.6 ps             flat, release-1
-``csr_clk`` insertion, flat           ≤ 700 ps     466.6 ps             flat, release-1
-``core_clk`` skew across both levels  ≤ 100 ps     55.2 ps              flat, release-1
-Top registers, latency and skew       about 400 ps 439 ps, 42.9 ps      top-signoff-2
-Slice registers, latency and skew     about 200 ps 173 ps, 25.6 ps      slice-signoff-2
-===================================== ============ ==================== ===================
+===================================== ============ =============== ===============
+Figure at SS                          Budget       1.0 GHz         ``g11``
+===================================== ============ =============== ===============
+``core_clk`` insertion, flat          ≤ 600 ps     503.8 ps        491.2 ps
+``csr_clk`` insertion, flat           ≤ 700 ps     512.7 ps        466.7 ps
+``core_clk`` skew across both levels  ≤ 100 ps     54.0 ps         48.2 ps
+Top registers, latency and skew       about 400 ps 473.5, 58.3 ps  436.6, 27.0 ps
+Slice registers, latency and skew     about 200 ps 183.8, 24.3 ps  168.7, 26.4 ps
+===================================== ============ =============== ===============
 
-The flat skew is taken over 41,268 registers of both levels.
+The flat skew is taken over 41,570 registers of both levels.
 
 The ECO revision keeps the clock trees of both levels, and its insertion and
 skew have not been measured.
@@ -467,12 +466,14 @@ given in the Blencathra-TXR Interface, section 8.
 12 Not signed off
 =================
 
-Every level of the four revisions of release 1.1 passes the sign-off
-command, and the project's own checks pass (runs spare-1, spare-2 and
-metal-1). The release bars (``--release``) passed on txr_slice, txr_top and
-txr_top-metal (run release-1.1) and were not run on the other three.
-The following items are outside what those runs judge, or are weaknesses
-that are known.
+Every level of the four 1.0 GHz revisions and the grade's slice pass the
+sign-off command with ``--record`` and the release bars, and the project's
+own checks pass for every revision and for the grade (run release-1.3).
+The grade's top ``txr_top_g11`` is not signed off: sign-off's equivalence
+check leaves 15 spare flops of its ``csr_clk`` islands undecided. The
+project's own proof of the routed grade top decides them, and they carry
+no function (D tied low, outputs only on scan links). The following items
+are outside what those runs judge, or are weaknesses that are known.
 
 * The ring macro's timing is typical only and it has no layout, so the
   figures that rest on it are estimates.
@@ -492,6 +493,12 @@ that are known.
   workload, no grant is held (Blencathra-TXR Specification, section 13.2).
 * The top's hold repair times both modes and aims 10 ps above zero, so
   the top keeps +10.7 ps of hold at FF in either mode, on the scan link from
-  ``spare_inv_0_flop1`` to ``u_spine.south_inv_valid_q`` (run release-1.2). The slice keeps +8.4 ps.
+  ``spare_inv_0_flop1`` to ``u_spine.south_inv_valid_q``, and the grade's
+  top +8.7 ps on a scan link of the merger (run release-1.3). The slices
+  keep +8.4 and +11.0 ps.
+* The grade's views time each gate input alone, as sign-off does. The
+  layout tool's default, which times inputs carrying one signal as
+  switching together, gives the grade's slice a minimum period of
+  938.7 ps in its view (runs/grade_g11.rst).
 * ``STATUS[2]`` is not overrun protection, and the fetcher must detect its
   own receive-buffer overflow (section 11).
