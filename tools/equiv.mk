@@ -9,7 +9,7 @@ EQUIV_THREADS    ?= 2
 EQUIV_WALL_S     ?= 1200
 
 # eqcheck refuses a path through a symbolic link, and build/ is one.
-EQUIV_BUILD := $(shell readlink -f $(CURDIR)/build)/$(if $(GRADE),$(GRADE)/)equiv
+EQUIV_BUILD := $(shell readlink -f $(CURDIR)/build)/$(if $(GRADE)$(REVISION),$(GRADE)$(REVISION)/)equiv
 
 # Slow-corner cells of every threshold flavour, as in synthesis, then the
 # ring macro, which is compared at its pins.
