@@ -556,3 +556,63 @@ since synthesis maps for 909 ps, and its gate-level runs passed. The
 assertion runs from unknown and random starts and the planted
 faults of ``mk/assertions.mk`` were not repeated at the grade, because
 they run the RTL, which is the same.
+
+10 Flat timing
+==============
+
+10.1 Sessions
+-------------
+
+Flat timing (``make flat-timing``) links the netlists of both levels with
+eight copies of the slice, reads each copy's parasitics under its own
+instance path and times the top's constraints across the hierarchy, since
+sign-off times each level alone. Each mode is timed in two sessions, one at
+SS and one at FF, and each reads its own corner's libraries only, as
+sign-off does. The checks of each session are listed in the following
+table.
+
+======= ============================================================
+Session Checks
+======= ============================================================
+SS      setup and hold, both across the slice boundary as well, and
+        the insertion and skew of both clocks in the functional mode
+FF      hold, across the slice boundary as well
+======= ============================================================
+
+A session that reads both corners gives two wrong results. The timer
+links every cell to the first library read, and the kit's fast RVT library
+gives ``XOR2`` and ``XNOR2`` an unconditional timing group on each input
+beside the two conditional ones, which the slow library lacks. With the
+slow cell linked, the timer drops these groups at FF (warning STA-1122,
+which names input A only, although the B groups are dropped too). The
+constraints also refer the port budgets to the register nearest the mean
+clock arrival, which is found from the corners loaded, so a session of
+both corners can refer an output to another register than sign-off does.
+
+10.2 Parasitics
+---------------
+
+Every driver must have parasitics, except drivers whose nets carry no
+wire. The classes that may stay unannotated are listed in the following
+table, with their counts in run review-1.3.
+
+================== =============================================== ======= =======
+Class              Cause                                           1.0 GHz ``g11``
+================== =============================================== ======= =======
+Open spare outputs outputs of the spare cells, left open until a    1,458   1,458
+                   metal change uses them
+Unloaded outputs   carry outputs of full adders that nothing reads     930     442
+Unloaded tie cells four TIELO cells in each slice, left when the        32      32
+                   scan stitch moves the scan outputs, which
+                   synthesis ties low, onto the chains
+Unread inputs      ``axil_wdata[31:10]`` and ``axil_wstrb``, which      26      26
+                   no register uses
+================== =============================================== ======= =======
+
+Any other unannotated driver, a loaded one above all, or a partly
+annotated driver fails the check. A share of the nets is no bound, because
+one net of the slice counts eight times and a few missing nets hide within
+any share. ``make flat-timing-annotation-fail`` drops one loaded net from
+the slice's parasitics (``tests/cases/spef_net_dropped.awk``), and the
+check must fail on its eight copies. The former bound of 1% of the nets
+passed that input.

@@ -17,12 +17,12 @@ FLAT_CSR_INSERTION_PS    ?= 700
 FLAT_SKEW_PS             ?= 100
 FLAT_UTILIZATION_MAX_PCT ?= 100
 FLAT_SLICE_COPIES        ?= 8
-FLAT_UNANNOTATED_MAX_PCT ?= 1
 FLAT_PATH_COUNT          ?= 5
 
-# The grade is timed as its views and sign-off time it, each gate input
-# alone. Release 1.2's figures were taken with the timer's default.
-FLAT_TIMER_TCL ?= $(if $(GRADE),$(CURDIR)/tools/gate_inputs.tcl)
+# The grade and revision b are timed as their views and sign-off time
+# them, each gate input alone. Release 1.2's figures were taken with the
+# timer's default.
+FLAT_TIMER_TCL ?= $(if $(GRADE)$(REVISION),$(CURDIR)/tools/gate_inputs.tcl)
 
 # A layout run holds its level's lock for the whole run.
 FLAT_LOCK_WAIT_S ?= 1800
@@ -86,7 +86,7 @@ flat_describe = $(strip $(1): $(if $(filter signoff,$(FLAT_SOURCE_$(1))),final.v
 FLAT_CLOCKS = $(if $(filter placed missing,$(FLAT_SOURCE_txr_slice) $(FLAT_SOURCE_txr_top)),ideal,propagated)
 FLAT_SOURCE = $(call flat_describe,txr_slice); $(call flat_describe,txr_top)
 
-.PHONY: flat-inputs flat-level flat-timing flat-timing-fail
+.PHONY: flat-inputs flat-level flat-timing flat-timing-fail flat-timing-annotation-fail
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -122,30 +122,53 @@ flat_timing_vars = FLAT_STEP=timing FLAT_MODE=$(1) FLAT_SDC=$(CURDIR)/constraint
   FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SOURCE="$(FLAT_SOURCE)" FLAT_SLICE_COPIES=$(FLAT_SLICE_COPIES) \
   FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) FLAT_CORE_INSERTION_PS=$(FLAT_CORE_INSERTION_PS) \
   FLAT_CSR_INSERTION_PS=$(FLAT_CSR_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
-  FLAT_UNANNOTATED_MAX_PCT=$(FLAT_UNANNOTATED_MAX_PCT) FLAT_TIMER_TCL=$(FLAT_TIMER_TCL)
+  FLAT_TIMER_TCL=$(FLAT_TIMER_TCL)
 
+# Each mode is timed at SS and at FF in sessions of their own. The SLVT
+# share runs through make as well, so that a dry run only lists it.
 flat-timing: flat-inputs
 	status=0; \
 	for mode in func shift; do \
-	  $(MAKE) --no-print-directory flat-mode FLAT_MODE=$$mode $(FLAT_CHOICE) || status=1; \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory flat-mode FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_CHOICE) || status=1; \
+	  done; \
 	done; \
-	python3 scripts/check_slvt.py $(call flat_netlist,txr_slice) $(call flat_netlist,txr_top) || status=1; \
+	$(MAKE) --no-print-directory flat-slvt $(FLAT_CHOICE) || status=1; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS ($(FLAT_CLOCKS) clocks)"
 
-.PHONY: flat-mode
+.PHONY: flat-mode flat-slvt
+FLAT_CORNER   ?= slow
+flat_mode_log  = $(FLAT_BUILD)/$(FLAT_MODE)$(if $(filter fast,$(FLAT_CORNER)),_fast).log
+
 flat-mode:
-	@$(call flat_run,$(FLAT_BUILD)/$(FLAT_MODE).log,$(call flat_timing_vars,$(FLAT_MODE)))
+	@$(call flat_run,$(flat_mode_log),$(call flat_timing_vars,$(FLAT_MODE)) FLAT_CORNER=$(FLAT_CORNER))
+
+flat-slvt:
+	python3 scripts/check_slvt.py $(call flat_netlist,txr_slice) $(call flat_netlist,txr_top)
 
 # The slow parasitics of the slices point at a file that does not exist, so
 # the run must stop on the missing input before any timing.
 flat-timing-fail: flat-inputs
-	@if ( $(call flat_run,$(FLAT_BUILD)/missing_spef.log,$(call flat_timing_vars,func) \
+	@if ( $(call flat_run,$(FLAT_BUILD)/missing_spef.log,$(call flat_timing_vars,func) FLAT_CORNER=slow \
 	     FLAT_SLICE_SPEF_SLOW=$(FLAT_BUILD)/no_such_slice.spef) ); then \
 	  echo "flat-timing-fail: the run passed without the slices' parasitics"; exit 1; fi
 	grep -q 'FAIL, missing slice_spef_slow' $(FLAT_BUILD)/missing_spef.log \
 	  || { echo "flat-timing-fail: the run failed, but not on the missing parasitics"; exit 1; }
 	@echo "flat-timing-fail: the check failed as it must"
+
+# One loaded net inside the slice loses its parasitics, so each of the
+# eight copies has a loaded driver without them.
+FLAT_DROPPED_SPEF := $(FLAT_BUILD)/slice_net_dropped.spef
+
+flat-timing-annotation-fail: flat-inputs
+	awk -f tests/cases/spef_net_dropped.awk $(call flat_spef,txr_slice,slow,SS) > $(FLAT_DROPPED_SPEF)
+	@if ( $(call flat_run,$(FLAT_BUILD)/net_dropped.log,$(call flat_timing_vars,func) FLAT_CORNER=slow \
+	     FLAT_SLICE_SPEF_SLOW=$(FLAT_DROPPED_SPEF)) ); then \
+	  echo "flat-timing-annotation-fail: the run passed with a loaded net unannotated"; exit 1; fi
+	grep -q 'flat func parasitics: .* 8 loaded and 0 other.*FAIL' $(FLAT_BUILD)/net_dropped.log \
+	  || { echo "flat-timing-annotation-fail: the run failed, but not on the dropped net"; exit 1; }
+	@echo "flat-timing-annotation-fail: the check failed as it must"
 
 # ----------------------------------------------------------------------------
 # Summed IR drop

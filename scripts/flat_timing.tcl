@@ -98,14 +98,16 @@ if {$step eq "level"} {
 # Flat timing of one mode
 # ============================================================================
 set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
 set copies $::env(FLAT_SLICE_COPIES)
 set ideal [expr {$::env(FLAT_CLOCKS) eq "ideal"}]
 
-foreach name {FLAT_SDC FLAT_TOP_NETLIST FLAT_SLICE_NETLIST
-              FLAT_TOP_SPEF_SLOW FLAT_TOP_SPEF_FAST FLAT_SLICE_SPEF_SLOW FLAT_SLICE_SPEF_FAST} {
+set upper [string toupper $corner]
+foreach name [list FLAT_SDC FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF_$upper FLAT_SLICE_SPEF_$upper] {
   need_file $::env($name) [string tolower [string range $name 5 end]]
 }
 puts "flat $mode inputs: $::env(FLAT_SOURCE)"
+puts "flat $mode corner: $corner alone, its own library linked"
 if {$ideal} {
   puts "flat $mode clocks: ideal because a level has no clock tree yet, and insertion and skew read 0"
 } else {
@@ -115,12 +117,14 @@ if {$ideal} {
 # ----------------------------------------------------------------------------
 # Libraries and netlists
 # ----------------------------------------------------------------------------
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env(FLAT_[string toupper $corner]_LIBERTY) {
-    need_file $library "$corner library"
-    read_liberty -corner $corner $library
-  }
+# One corner a session, as sign-off times them. The cells link to the first
+# library read, and the fast RVT library gives XOR2 and XNOR2 an unconditional
+# group on each input that the slow one lacks, which a session of both
+# corners drops at FF (STA-1122).
+define_corners $corner
+foreach library $::env(FLAT_${upper}_LIBERTY) {
+  need_file $library "$corner library"
+  read_liberty -corner $corner $library
 }
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
@@ -129,7 +133,7 @@ link_design txr_top
 set slices [get_cells -hierarchical -filter "ref_name == txr_slice"]
 judge [expr {[llength $slices] == $copies}] "flat $mode link: [llength $slices] slice copies, $copies expected"
 if {[llength $slices] == 0} {
-  finish "flat timing $mode"
+  finish "flat timing $mode $corner"
 }
 
 # ----------------------------------------------------------------------------
@@ -148,33 +152,60 @@ if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
 
-foreach corner {slow fast} {
-  set upper [string toupper $corner]
-  read_spef -corner $corner $::env(FLAT_TOP_SPEF_$upper)
-  foreach slice $slices {
-    read_spef -corner $corner -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF_$upper)
-  }
+read_spef -corner $corner $::env(FLAT_TOP_SPEF_$upper)
+foreach slice $slices {
+  read_spef -corner $corner -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF_$upper)
 }
 
-# Drivers without parasitics are tie cells and unloaded outputs. A larger
-# share means a file that does not fit its netlist. The spare cells' outputs
-# are open by design, so they are counted apart.
+# A driver without parasitics must be one that no wire leaves: an open
+# output of a spare cell, an output that nothing loads, or an input port
+# that nothing reads. Any other means parasitics that do not fit the
+# netlist, however few.
+proc unannotated_class {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      return [expr {[string match spare_* [get_property [get_cells -of_objects $pin] name]] ? "spare" : "other"}]
+    }
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads > 0} {
+      return "loaded"
+    }
+    return [expr {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] ? "tie" : "unloaded"}]
+  }
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1 && [get_property $port direction] eq "input"
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] == 0} {
+    return "unread"
+  }
+  return "other"
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> unannotated listed]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially} $annotation -> unannotated listed partial]} {
   judge 0 "flat $mode parasitics: the annotation report could not be read"
 } else {
-  set pins [regexp -all -inline {\S+} $listed]
-  if {[llength $pins] != $unannotated} {
-    judge 0 "flat $mode parasitics: $unannotated unannotated drivers counted, [llength $pins] listed"
+  set names [regexp -all -inline {\S+} $listed]
+  if {[llength $names] != $unannotated} {
+    judge 0 "flat $mode parasitics: $unannotated unannotated drivers counted, [llength $names] listed"
   }
-  set spare_pins [llength [lsearch -all -regexp $pins {(^|/)spare_[^/]*/[A-Z]+$}]]
-  set unannotated [expr {$unannotated - $spare_pins}]
-  set nets [llength [get_nets -hierarchical *]]
-  set share [expr {100.0 * $unannotated / max($nets, 1)}]
-  set limit $::env(FLAT_UNANNOTATED_MAX_PCT)
-  judge [expr {$share <= $limit}] [format \
-    "flat %s parasitics: %d of %d nets unannotated (%.2f%%), limit %s%%, and %d open spare outputs apart" \
-    $mode $unannotated $nets $share $limit $spare_pins]
+  set counts [dict create spare 0 unloaded 0 tie 0 unread 0 loaded 0 other 0]
+  set wrong {}
+  foreach name $names {
+    set class [unannotated_class $name]
+    dict incr counts $class
+    if {$class in {loaded other} && [llength $wrong] < 5} {
+      lappend wrong $name
+    }
+  }
+  set bad [expr {[dict get $counts loaded] + [dict get $counts other] + $partial}]
+  judge [expr {$bad == 0}] [format \
+    "flat %s parasitics: %d drivers unannotated, of which %d open spare outputs, %d unloaded outputs, %d unloaded tie cells, %d unread inputs, %d loaded and %d other; %d partly annotated%s" \
+    $mode $unannotated [dict get $counts spare] [dict get $counts unloaded] [dict get $counts tie] \
+    [dict get $counts unread] [dict get $counts loaded] [dict get $counts other] $partial \
+    [expr {[llength $wrong] ? ", such as [join $wrong {, }]" : ""}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -186,17 +217,17 @@ proc scene_slack {corner min_max} {
        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
 }
 
-foreach {check corner min_max} {setup slow max  hold slow min  hold fast min} {
+# Setup and hold at SS, hold at FF
+set checks [dict get {slow {setup max hold min} fast {hold min}} $corner]
+foreach {check min_max} $checks {
   lassign [scene_slack $corner $min_max] worst total
   judge [expr {$worst >= 0}] [format "flat %s %s %s: WNS %.1f ps, TNS %.1f ps" $mode $check $corner $worst $total]
 }
 
-# Closest ends of the whole design, and the worst setup path in full
-foreach {corner min_max} {slow max  fast min} {
-  report_checks -path_delay $min_max -scenes $corner \
-    -group_path_count $::env(FLAT_PATH_COUNT) -endpoint_path_count 1 -format end
-}
-report_checks -path_delay max -scenes slow
+# Closest ends of the whole design, and the worst path in full
+report_checks -path_delay [lindex $checks 1] -scenes $corner \
+  -group_path_count $::env(FLAT_PATH_COUNT) -endpoint_path_count 1 -format end
+report_checks -path_delay [lindex $checks 1] -scenes $corner
 
 # ----------------------------------------------------------------------------
 # Paths across the slice boundary
@@ -211,7 +242,7 @@ foreach slice $slices {
 }
 puts "flat $mode slice boundary: [llength $boundary] pins of [llength $slices] copies, clock pins aside"
 set path_count $::env(FLAT_PATH_COUNT)
-foreach {check corner min_max} {setup slow max  hold slow min  hold fast min} {
+foreach {check min_max} $checks {
   set ends [find_timing_paths -through $boundary -path_delay $min_max -scenes $corner -group_path_count 1]
   if {[llength $ends] == 0} {
     judge 0 "flat $mode $check $corner across the slice boundary: no path found"
@@ -226,7 +257,7 @@ foreach {check corner min_max} {setup slow max  hold slow min  hold fast min} {
   report_checks -through $boundary -path_delay $min_max -scenes $corner \
     -group_path_count $path_count -endpoint_path_count 1 -format end
 }
-report_checks -through $boundary -path_delay max -scenes slow
+report_checks -through $boundary -path_delay [lindex $checks 1] -scenes $corner
 
 # ----------------------------------------------------------------------------
 # Insertion and skew
@@ -266,7 +297,7 @@ proc latency_spread {pins} {
   list $latest $earliest $latest_pin
 }
 
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "slow"} {
   set core_sinks [clock_sinks core_clk]
   set csr_sinks [clock_sinks csr_clk]
   set csr_names [lmap pin $csr_sinks { get_full_name $pin }]
@@ -293,4 +324,4 @@ if {$mode eq "func"} {
     [llength $csr_sinks] $latest $latest_pin $limit]
 }
 
-finish "flat timing $mode"
+finish "flat timing $mode $corner"
