@@ -27,7 +27,20 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set mode $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
-set classes {scan_in axil ports slices spine}
+
+# The slice's blocks are its ring macros, and its flop to flop class is
+# named for the level.
+if {[$block getName] eq "txr_slice"} {
+  set classes {scan_in ports macros flops}
+  set class_names [dict create slices macros spine flops]
+  set block_master fakeregfile_128x64
+  set quiet_inputs {clk scan_en}
+} else {
+  set classes {scan_in axil ports slices spine}
+  set class_names [dict create]
+  set block_master txr_slice
+  set quiet_inputs {core_clk core_rst_n csr_rst_n scan_mode scan_en}
+}
 
 # ----------------------------------------------------------------------------
 # Buffers by class
@@ -105,10 +118,38 @@ proc buffer_class {inst} {
 set counts [dict create]
 foreach class $classes { dict set counts $class 0 }
 set total 0
+set scan_buffers {}
+
+# The cells of the scan link hold step count with the repair's buffers.
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
-  dict incr counts [buffer_class $inst]
+  if {![regexp {^(hold[0-9]+|scan_hold_[0-9]+)$} [$inst getName]]} continue
+  set class [buffer_class $inst]
+  if {[dict exists $class_names $class]} { set class [dict get $class_names $class] }
+  dict incr counts $class
   incr total
+  if {$class eq "scan_in"} { lappend scan_buffers $inst }
+}
+
+# Scan link of each scan buffer: its master and area, the driver of its
+# chain and the scan inputs that the chain reaches
+proc end_name {end} {
+  if {[lindex $end 0] eq "port"} { return [lindex $end 1] }
+  if {[lindex $end 0] eq "pin"} { return "[[lindex $end 1] getName]/[lindex $end 2]" }
+  return -
+}
+
+if {[info exists ::env(HOLD_LINKS)] && $::env(HOLD_LINKS) ne ""} {
+  set dbu [$block getDefUnits]
+  set links [open $::env(HOLD_LINKS) w]
+  puts $links [join {buffer master area_um2 driver loads} \t]
+  foreach inst $scan_buffers {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set driver [chain_driver [[$inst findITerm A] getNet]]
+    set loads [lmap load [chain_loads [[$inst findITerm Y] getNet]] { end_name $load }]
+    puts $links [join [list [$inst getName] [$master getName] [format %.5f $area] [end_name $driver] [join $loads ,]] \t]
+  }
+  close $links
 }
 
 # ----------------------------------------------------------------------------
@@ -121,16 +162,16 @@ foreach port $inputs {
   set name [get_full_name $port]
   if {[string match axil_* $name]} {
     lappend axil_inputs $port
-  } elseif {$name ni {core_clk core_rst_n csr_rst_n scan_mode scan_en}} {
+  } elseif {$name ni $quiet_inputs} {
     lappend other_inputs $port
   }
 }
 set outputs [get_ports -filter "direction == output" *]
 set slice_inputs {}
 set slice_outputs {}
-foreach cell [get_cells -filter "ref_name == txr_slice" *] {
+foreach cell [get_cells -filter "ref_name == $block_master" *] {
   foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    if {[string match *clk [get_property $pin lib_pin_name]]} continue
     if {[get_property $pin direction] eq "input"} { lappend slice_inputs $pin } else { lappend slice_outputs $pin }
   }
 }
@@ -160,6 +201,8 @@ set queries [dict create \
   ports   [list [list -from $other_inputs] [list -to $outputs]] \
   slices  [list [list -from $slice_outputs] [list -to $slice_inputs]] \
   spine   [list [list -from $register_clocks -to $data_pins]]]
+dict set queries macros [dict get $queries slices]
+dict set queries flops [dict get $queries spine]
 
 set out [open $::env(HOLD_OUT) w]
 puts $out [join {mode corner class buffers worst_ps failing start end} \t]
