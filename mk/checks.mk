@@ -20,7 +20,7 @@ latest_database = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.o
 latest_def      = $(firstword $(wildcard $(addprefix $(1)/,6_final.def 3_place.def)))
 
 .PHONY: check-reset check-reset-netlist check-reset-fail \
-        scan-shift scan-shift-slice scan-shift-top scan-shift-trial scan-shift-fail \
+        scan-shift scan-shift-slice scan-shift-top scan-shift-trial scan-shift-fail scan-shift-list-fail \
         check-slvt check-slvt-fail
 
 # ----------------------------------------------------------------------------
@@ -74,6 +74,20 @@ TOP_CHAIN_ROUTE     := own $(foreach chain,0 1 2 3,g_slice[{chain}].u_slice:$(ch
 SLICE_STITCH_REPORT := $(wildcard $(SLICE_FLOW_REPORTS)/scan_chains.txt)
 TOP_STITCH_REPORT   := $(wildcard $(TOP_FLOW_REPORTS)/scan_chains.txt)
 
+# Each flop must shift at the place and with the inversion that the chain
+# list gives. The lists are written from the routed netlists, or from the
+# netlist of the latest database before routing.
+SLICE_LIST_NETLIST  := $(or $(wildcard $(SLICE_FLOW_RESULTS)/6_final.v),$(SLICE_SCAN_NETLIST))
+TOP_LIST_NETLIST    := $(or $(wildcard $(TOP_FLOW_RESULTS)/6_final.v),$(TOP_SCAN_NETLIST))
+SLICE_CHAIN_LIST    := $(SCAN_BUILD)/txr_slice.chains.txt
+TOP_CHAIN_LIST      := $(SCAN_BUILD)/txr_top.chains.txt
+
+$(SCAN_BUILD)/txr_slice.chains.txt: $(SLICE_LIST_NETLIST) scripts/scan_chain_list.py
+	python3 scripts/scan_chain_list.py $< --top txr_slice --chains 4 --output $@
+
+$(SCAN_BUILD)/txr_top.chains.txt: $(TOP_LIST_NETLIST) $(SLICE_LIST_NETLIST) scripts/scan_chain_list.py
+	python3 scripts/scan_chain_list.py $< --top txr_top --chains 8 --block $(SLICE_LIST_NETLIST) --output $@
+
 $(SLICE_SCAN_NETLIST): $(or $(SLICE_SCAN_DATABASE),no-database-txr_slice)
 	mkdir -p $(@D)
 	$(call write_netlist,$<,$@)
@@ -94,14 +108,16 @@ scan-shift:
 	$(MAKE) --no-print-directory scan-shift-top || status=1; \
 	exit $$status
 
-scan-shift-slice: $(SLICE_SCAN_NETLIST)
+scan-shift-slice: $(SLICE_SCAN_NETLIST) $(SLICE_CHAIN_LIST)
 	python3 scripts/scan_shift.py $(SLICE_SCAN_NETLIST) --top txr_slice --chains 4 --route own \
-	  $(addprefix --stitch-report ,$(SLICE_STITCH_REPORT)) --out $(SCAN_BUILD)/txr_slice
+	  $(addprefix --stitch-report ,$(SLICE_STITCH_REPORT)) --chain-list $(SLICE_CHAIN_LIST) \
+	  --out $(SCAN_BUILD)/txr_slice
 
-scan-shift-top: $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST)
+scan-shift-top: $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST) $(TOP_CHAIN_LIST) $(SLICE_CHAIN_LIST)
 	python3 scripts/scan_shift.py $(TOP_SCAN_NETLIST) --top txr_top --chains 8 \
 	  --block $(SLICE_SCAN_NETLIST) --route "$(TOP_CHAIN_ROUTE)" \
-	  $(addprefix --stitch-report ,$(TOP_STITCH_REPORT)) --out $(SCAN_BUILD)/txr_top
+	  $(addprefix --stitch-report ,$(TOP_STITCH_REPORT)) \
+	  --chain-list $(TOP_CHAIN_LIST) --block-list $(SLICE_CHAIN_LIST) --out $(SCAN_BUILD)/txr_top
 
 # Until the top is laid out, its synthesized netlist is stitched here in
 # name order, in front of the stitched slices, to try the check.
@@ -133,6 +149,27 @@ scan-shift-fail: $(SLICE_SCAN_NETLIST)
 	grep -q 'chain 2 shifted: .*FAILED' $(SCAN_FAULT)/check.log \
 	  || { echo "scan-shift-fail: the check failed, but not on chain 2"; exit 1; }
 	@echo "scan-shift-fail: the check failed as it must"
+
+# The case is the list of the release 1.3 base slice with the flops at
+# places 600 and 601 of chain 1 swapped. Its counts and inversions still
+# agree with the netlist, so only the flop check of the shift can find it.
+# It fits only a slice stitched in that order.
+SCAN_LIST_CASE  := tests/cases/txr_slice.swapped.chains.txt
+SCAN_LIST_FAULT := $(SCAN_BUILD)/list_fault
+
+scan-shift-list-fail: $(SLICE_SCAN_NETLIST)
+	mkdir -p $(SCAN_LIST_FAULT)
+	if python3 scripts/scan_shift.py $(SLICE_SCAN_NETLIST) --top txr_slice --chains 4 \
+	     --chain-list $(SCAN_LIST_CASE) --out $(SCAN_LIST_FAULT)/txr_slice > $(SCAN_LIST_FAULT)/check.log; then \
+	  cat $(SCAN_LIST_FAULT)/check.log; \
+	  echo "scan-shift-list-fail: the check passed a list with two flops swapped"; exit 1; \
+	fi
+	cat $(SCAN_LIST_FAULT)/check.log
+	grep -q 'chain 1 flops: .*, position 600 (.*FAILED$$' $(SCAN_LIST_FAULT)/check.log \
+	  || { echo "scan-shift-list-fail: the check failed, but not at place 600 of chain 1"; exit 1; }
+	test $$(grep -c 'flops: .*, ok$$' $(SCAN_LIST_FAULT)/check.log) -eq 3 \
+	  || { echo "scan-shift-list-fail: the check failed on other chains too"; exit 1; }
+	@echo "scan-shift-list-fail: the check failed as it must"
 
 # ----------------------------------------------------------------------------
 # SLVT share

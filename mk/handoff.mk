@@ -175,13 +175,17 @@ $(foreach run,$(HANDOFF_RUNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$
 # ----------------------------------------------------------------------------
 # A revision is written into a folder of its own and renamed once complete,
 # so a failed hand-off leaves no folder that looks whole. Each file's source
-# is kept for the manifest.
+# is kept for the manifest. The scan chain lists are traced in the routed
+# netlists of the results folders, the top's through the slice's.
 # $(call write_handoff,REVISION,RUN_SUFFIX,SLICE_RESULTS,SLICE_VIEWS,TOP_RESULTS,TOP_VIEWS[,TOP_SUFFIX])
 define write_handoff
 rm -rf $(HANDOFF)/$(1) $(HANDOFF)/$(1).partial
-mkdir -p $(addprefix $(HANDOFF)/$(1).partial/,gds lef lib netlist spef sdc)
+mkdir -p $(addprefix $(HANDOFF)/$(1).partial/,gds lef lib netlist spef sdc scan)
 @set -e; folder=$(HANDOFF)/$(1).partial; \
 deliver() { cp $$1 $$folder/$$2; echo "$$2 $${1#$(CURDIR)/}" >> $$folder/sources; }; \
+list_chains() { python3 scripts/scan_chain_list.py $$3 --top $$1 --chains $$2 $${4:+--block $$4} \
+                  --output $$folder/scan/$$1.chains.txt; \
+                echo "scan/$$1.chains.txt $${3#$(CURDIR)/}" >> $$folder/sources; }; \
 deliver $(3)/6_final.gds gds/txr_slice.gds; \
 deliver $(5)/6_final.gds gds/txr_top.gds; \
 deliver $(4)/txr_slice.lef lef/txr_slice.lef; \
@@ -199,7 +203,9 @@ for level in txr_slice txr_top; do \
       deliver $(HANDOFF_SDC)/$${run##*/}/$$level.$$mode.$$corner.sdc sdc/$$level.$$mode.$$corner.sdc; \
     done; \
   done; \
-done
+done; \
+list_chains txr_slice 4 $(3)/6_final.v; \
+list_chains txr_top 8 $(5)/6_final.v $(3)/6_final.v
 @set -e; folder=$(HANDOFF)/$(1).partial; \
 { \
   echo "Blencathra-TXR hand-off, revision $(1)"; \

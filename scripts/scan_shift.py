@@ -302,6 +302,7 @@ class Chain:
         self.inverted = 0
         self.own_flops = []
         self.route = []
+        self.order = []
 
 
 class Tracer:
@@ -390,6 +391,7 @@ class Tracer:
                     if chain.route[-1:] != ["own"]:
                         chain.route.append("own")
                     chain.own_flops.append(item.name)
+                    chain.order.append(("flop", item.name, chain.length + 1, chain.inverted))
                     chain.length += 1
                     chain.inverted ^= 1 if "QN" in item.pins else 0
                     net = self.output_net(module, item, "QN" if "QN" in item.pins else "Q")
@@ -401,8 +403,10 @@ class Tracer:
                     on_chain.add((instance.name, inner))
                     inner_chain = self.chains(instance.master, self.port_count(instance.master))[inner]
                     chain.route.append(f"{plain_name(instance.name)}:{inner}")
+                    chain.order.append(("enter", instance.name, inner, chain.length + 1, chain.inverted))
                     chain.length += inner_chain.length
                     chain.inverted ^= inner_chain.inverted
+                    chain.order.append(("leave", instance.name, inner, chain.length, chain.inverted))
                     bits = instance.pins.get(SCAN_OUT) or []
                     position = self.modules[instance.master].pin_position(SCAN_OUT, inner)
                     if position >= len(bits):
@@ -460,6 +464,170 @@ def compare_with_report(chains, report_path):
 
 
 # ============================================================================
+# Chain lists
+# ============================================================================
+# A list gives each chain's flops in shift order with the inversion at
+# their SI, as scripts/scan_chain_list.py writes it. A block's chains are
+# passages in the level's list and are filled in from the block's own list.
+PASSAGE_PIN = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
+
+
+class ChainList:
+    def __init__(self, path):
+        self.path = path
+        self.level = None
+        self.count = None
+        self.rows = {}
+        self.counts = {}
+
+
+def list_bit(word, where):
+    if word not in ("0", "1"):
+        raise NetlistError(f"{where}: inversion '{word}' is neither 0 nor 1")
+    return int(word)
+
+
+def read_chain_list(path):
+    if not Path(path).is_file():
+        raise NetlistError(f"no chain list at {path}")
+    chain_list = ChainList(path)
+    for number, text in enumerate(Path(path).read_text().splitlines(), 1):
+        words = text.split()
+        where = f"{path}:{number}"
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "level" and len(words) == 2:
+                chain_list.level = words[1]
+            elif words[0] == "chains" and len(words) == 2:
+                chain_list.count = int(words[1])
+            elif words[0] in ("source", "block"):
+                continue
+            elif words[0] == "count" and len(words) == 5:
+                chain_list.counts[int(words[1])] = (int(words[2]), int(words[3]), list_bit(words[4], where))
+            elif len(words) in (4, 5):
+                pin = None
+                if len(words) == 5:
+                    match = PASSAGE_PIN.match(words[4])
+                    if not match:
+                        raise NetlistError(f"{where}: '{words[4]}' is not a scan_in or scan_out pin")
+                    pin = (match.group(1), int(match.group(2)))
+                chain_list.rows.setdefault(int(words[0]), []).append(
+                    (int(words[1]), words[2], list_bit(words[3], where), pin, where))
+            else:
+                raise NetlistError(f"{where}: line not understood: {text.strip()}")
+        except ValueError:
+            raise NetlistError(f"{where}: line not understood: {text.strip()}")
+    if chain_list.level is None or chain_list.count is None:
+        raise NetlistError(f"{path} names no level or no chain count")
+    return chain_list
+
+
+def listed_flops(chain_list, block_lists, masters):
+    """Each chain's flops in shift order as (path, inversion at SI), the
+    inversion at scan_out, and the differences found on the way"""
+    chains = {}
+    problems = []
+    label = chain_list.path
+    for index in range(chain_list.count):
+        flops = []
+        own = 0
+        passage = None
+        for position, name, inverted, pin, where in chain_list.rows.get(index, []):
+            expected_position = len(flops) if pin and pin[0] == "scan_out" else len(flops) + 1
+            if position != expected_position:
+                problems.append(f"{where}: position {position} where {expected_position} follows")
+            if pin is None:
+                if passage:
+                    problems.append(f"{where}: {name} sits inside the passage through {passage[0]}")
+                flops.append(((name,), inverted))
+                own += 1
+            elif pin[0] == "scan_in":
+                master = masters.get(name)
+                if master is None:
+                    raise NetlistError(f"{where}: the level has no block instance {name}")
+                if master not in block_lists:
+                    raise NetlistError(f"{where}: no chain list of {master} was given")
+                block_chains = block_lists[master]
+                if pin[1] not in block_chains:
+                    raise NetlistError(f"{where}: the list of {master} has no chain {pin[1]}")
+                block_flops, block_inverted = block_chains[pin[1]]
+                flops += [((name,) + path, inverted ^ flop_inverted) for path, flop_inverted in block_flops]
+                passage = (name, pin[1], inverted ^ block_inverted)
+            else:
+                if passage is None or passage[:2] != (name, pin[1]):
+                    problems.append(f"{where}: leaves {name} {SCAN_OUT}[{pin[1]}] without having entered it")
+                elif inverted != passage[2]:
+                    problems.append(f"{where}: inversion {inverted} at {name} {SCAN_OUT}[{pin[1]}], "
+                                    f"the block's list gives {passage[2]}")
+                passage = None
+        if passage:
+            problems.append(f"{label}: chain {index} does not leave {passage[0]}")
+        count = chain_list.counts.get(index)
+        if count is None:
+            problems.append(f"{label}: no count line for chain {index}")
+            count = (len(flops), own, 0)
+        elif count[:2] != (len(flops), own):
+            problems.append(f"{label}: chain {index} counts {count[0]} flops ({count[1]} own), "
+                            f"its lines {len(flops)} ({own} own)")
+        chains[index] = (flops, count[2])
+    extra = sorted(index for index in set(chain_list.rows) | set(chain_list.counts) if index >= chain_list.count)
+    if extra:
+        problems.append(f"{label}: chain {extra[0]} is past the {chain_list.count} chains of the header")
+    return chains, problems
+
+
+def read_listed_chains(top, list_path, block_paths, modules):
+    masters = {plain_name(instance.name): instance.master for instance in modules[top].instances}
+    block_lists = {}
+    problems = []
+    for path in block_paths:
+        block_list = read_chain_list(path)
+        block_lists[block_list.level], found = listed_flops(block_list, {}, {})
+        problems += found
+    chain_list = read_chain_list(list_path)
+    if chain_list.level != top:
+        raise NetlistError(f"{list_path} lists the chains of {chain_list.level}, not of {top}")
+    chains, found = listed_flops(chain_list, block_lists, masters)
+    return chains, problems + found
+
+
+def compare_with_list(modules, top, traced, listed):
+    """Counts and names of the list against the netlist. The shift checks the order."""
+    problems = []
+    if len(listed) != len(traced):
+        problems.append(f"the list has {len(listed)} chains, the netlist {len(traced)}")
+    by_name = {}
+    seen = set()
+    pins = {}
+    for chain in traced:
+        flops, inverted = listed.get(chain.index, ([], 0))
+        if (len(flops), inverted) != (chain.length, chain.inverted):
+            problems.append(f"chain {chain.index}: the list has {len(flops)} flops and inversion {inverted} "
+                            f"at {SCAN_OUT}, the netlist {chain.length} and {chain.inverted}")
+        for path, _ in flops:
+            if path in seen:
+                problems.append(f"chain {chain.index}: the list names {'.'.join(path)} twice")
+                continue
+            seen.add(path)
+            module = modules[top]
+            instances = []
+            for name in path:
+                if module.name not in by_name:
+                    by_name[module.name] = {plain_name(instance.name): instance for instance in module.instances}
+                instance = by_name[module.name].get(name)
+                if instance is None:
+                    break
+                instances.append(instance)
+                module = modules.get(instance.master, module)
+            if len(instances) != len(path) or not SCAN_FLOP.match(instances[-1].master):
+                problems.append(f"chain {chain.index}: the netlist holds no scan flop {'.'.join(path)}")
+                continue
+            pins[path] = (instances, "QN" if "QN" in instances[-1].pins else "Q")
+    return problems, pins
+
+
+# ============================================================================
 # Simulation
 # ============================================================================
 def simulation_copy(source, target):
@@ -469,7 +637,93 @@ def simulation_copy(source, target):
     return target
 
 
-def simulate(top, netlists, chains, out_dir, time_limit):
+# The flop check wraps the level's bench. After every shift it holds each
+# listed flop's output against a reference shift register fed from scan_in,
+# with the list's inversion and the flop's output polarity folded in. Only
+# the places that the pattern has reached are compared.
+LIST_BENCH = "scan_list_tb"
+BENCH_CLOCK = {"txr_slice": "clk", "txr_top": "core_clk"}
+
+
+def verilog_name(name):
+    return f"{name} " if name.startswith("\\") else name
+
+
+def write_flop_check(path, top, listed, pins):
+    clock = f"bench.{BENCH_CLOCK[top]}"
+    lines = ["// " + "=" * 76,
+             f"// {path.name}  Flop check of the {top} chain list",
+             "// " + "=" * 76,
+             "",
+             "`timescale 1ns/1ps",
+             "",
+             f"module {LIST_BENCH};",
+             "",
+             f"  {top}_shift_tb bench ();",
+             "",
+             "  int shift = 0;",
+             "",
+             f"  always @(posedge {clock}) begin",
+             "    shift <= shift + 1;",
+             "  end"]
+    for index, (flops, _) in sorted(listed.items()):
+        width = len(flops)
+        if width == 0:
+            continue
+        polarity = 0
+        for position, (flop_path, inverted) in enumerate(flops):
+            polarity |= (inverted ^ (pins[flop_path][1] == "QN")) << position
+        lines += ["",
+                  f"  // Chain {index}",
+                  f"  localparam logic [{width - 1}:0] POLARITY_{index} = {width}'h{polarity:x};",
+                  "",
+                  f"  wire  [{width - 1}:0] observed_{index};",
+                  f"  logic [{width - 1}:0] reference_{index};",
+                  f"  logic [{width - 1}:0] known_{index} = '0;",
+                  f"  logic [{width - 1}:0] difference_{index};",
+                  f"  int checked_{index} = 0;",
+                  f"  int wrong_{index} = 0;",
+                  f"  int first_shift_{index} = -1;",
+                  f"  int first_position_{index} = -1;",
+                  "",
+                  f"  always @(posedge {clock}) begin",
+                  f"    reference_{index} <= (reference_{index} << 1) | {width}'(bench.scan_in[{index}]);",
+                  f"    known_{index}     <= (known_{index} << 1) | {width}'(1);",
+                  "  end",
+                  "",
+                  f"  always @(negedge {clock}) begin",
+                  f"    difference_{index} = (observed_{index} ^ reference_{index} ^ POLARITY_{index}) & known_{index};",
+                  f"    checked_{index}++;",
+                  f"    if (difference_{index} !== '0) begin",
+                  f"      wrong_{index}++;",
+                  f"      if (first_shift_{index} < 0) begin",
+                  f"        first_shift_{index} = shift;",
+                  f"        for (int position = {width - 1}; position >= 0; position--) begin",
+                  f"          if (difference_{index}[position] !== 1'b0) begin",
+                  f"            first_position_{index} = position + 1;",
+                  "          end",
+                  "        end",
+                  "      end",
+                  "    end",
+                  "  end",
+                  "",
+                  "  final begin",
+                  f'    $display("SCAN flops chain {index}: %0d flops, %0d of %0d shifts checked, %0d wrong, '
+                  f'first at shift %0d position %0d",',
+                  f"             {width}, checked_{index}, bench.u_driver.total, wrong_{index}, "
+                  f"first_shift_{index}, first_position_{index});",
+                  "  end",
+                  ""]
+        for position, (flop_path, _) in enumerate(flops):
+            instances, pin = pins[flop_path]
+            reference = ".".join(verilog_name(instance.name) for instance in instances)
+            lines.append(f"  assign observed_{index}[{position}] = bench.dut.{reference}.{pin};")
+    lines += ["", "endmodule", ""]
+    path.write_text("\n".join(lines))
+    return path
+
+
+def simulate(top, netlists, expected, out_dir, time_limit, flop_check=None):
     command_template = os.environ.get("CHECK_SIMULATE")
     if not command_template:
         raise NetlistError("CHECK_SIMULATE is not set; run the check through make")
@@ -479,16 +733,18 @@ def simulate(top, netlists, chains, out_dir, time_limit):
     files = [simulation_copy(path, out_dir / f"{Path(path).stem}.sim.v") for path in netlists]
     files += [MACRO_MODEL] + [models / name for name in CELL_MODELS]
     files += [BENCH / "scan_shift_driver.sv", BENCH / f"{top}_shift_tb.sv"]
+    files += [flop_check] if flop_check else []
     for path in files:
         if not Path(path).exists():
             raise NetlistError(f"missing simulation source {path}")
     file_list = out_dir / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
 
-    command = [word.replace("{files}", str(file_list)).replace("{top}", f"{top}_shift_tb")
+    bench = LIST_BENCH if flop_check else f"{top}_shift_tb"
+    command = [word.replace("{files}", str(file_list)).replace("{top}", bench)
                for word in shlex.split(command_template)]
-    for chain in chains:
-        command += [f"+length{chain.index}={chain.length}", f"+invert{chain.index}={chain.inverted}"]
+    for index, length, inverted in expected:
+        command += [f"+length{index}={length}", f"+invert{index}={inverted}"]
     (out_dir / "simulate.cmd").write_text(shlex.join(command) + "\n")
 
     log_path = out_dir / "simulate.log"
@@ -514,6 +770,10 @@ def main():
     parser.add_argument("--stitch-report", help="chain report of the stitch step, checked when given")
     parser.add_argument("--route", help="expected order of own flops and block chains, such as "
                                         "'own u_block:0 u_block:1', with {chain} for the chain number")
+    parser.add_argument("--chain-list", help="chain list of the level, whose order and inversion every "
+                                             "flop must show in the shift")
+    parser.add_argument("--block-list", action="append", default=[],
+                        help="chain list of a block that the level instantiates")
     parser.add_argument("--out", required=True, help="build folder of this run")
     parser.add_argument("--time-limit", type=int, default=300, help="seconds the simulation may take")
     arguments = parser.parse_args()
@@ -556,7 +816,27 @@ def main():
         for problem in problems:
             print(f"{label}: {problem}")
 
-        status, lines, log_path = simulate(arguments.top, netlists, chains, out_dir, arguments.time_limit)
+        expected = [(chain.index, chain.length, chain.inverted) for chain in chains]
+        listed = {}
+        list_problems = []
+        flop_check = None
+        if arguments.chain_list:
+            listed, list_problems = read_listed_chains(arguments.top, arguments.chain_list,
+                                                       arguments.block_list, modules)
+            found, pins = compare_with_list(modules, arguments.top, chains, listed)
+            list_problems += found
+            for problem in list_problems:
+                print(f"{label}: {problem}")
+            expected = [(index, len(flops), inverted) for index, (flops, inverted) in sorted(listed.items())]
+            if len(pins) == sum(len(flops) for flops, _ in listed.values()):
+                flop_check = write_flop_check(out_dir / f"{LIST_BENCH}.sv", arguments.top, listed, pins)
+            print(f"{label}: chain list {arguments.chain_list}, "
+                  f"{'flops checked at every shift' if flop_check else 'flops cannot be checked'}")
+        else:
+            print(f"{label}: no chain list given, flops not checked one by one")
+
+        status, lines, log_path = simulate(arguments.top, netlists, expected, out_dir,
+                                           arguments.time_limit, flop_check)
     except (NetlistError, OSError, UnicodeDecodeError) as error:
         print(f"{label}: FAIL, cannot check: {error}")
         return 1
@@ -570,11 +850,30 @@ def main():
         if match:
             results[int(match.group(1))] = match.group(2)
             print(f"{label}: chain {match.group(1)} shifted: {match.group(2)}")
-    passed = [index for index, text in results.items() if text.endswith(" ok")]
+    flop_results = {}
+    for line in lines:
+        match = re.match(r"^SCAN flops chain (\d+): (\d+) flops, (\d+) of (\d+) shifts checked, (\d+) wrong, "
+                         r"first at shift (-?\d+) position (-?\d+)$", line)
+        if match:
+            index, width, checked, total, wrong, shift, position = map(int, match.groups())
+            # The compare after the last shift can fall behind the bench's $finish
+            ok = wrong == 0 and total > 0 and checked >= total - 1
+            text = f"{width} flops at each of {checked} shifts, {wrong} shifts wrong"
+            if wrong:
+                path = listed[index][0][position - 1][0] if 0 < position <= len(listed[index][0]) else ("?",)
+                text += f", first at shift {shift}, position {position} ({'.'.join(path)})"
+            elif not ok:
+                text += f", but {total} shifts were run"
+            flop_results[index] = ok
+            print(f"{label}: chain {index} flops: {text}, {'ok' if ok else 'FAILED'}")
+    passed = [index for index, text in results.items()
+              if text.endswith(" ok") and (flop_check is None or flop_results.get(index))]
     summary = [line for line in lines if line.startswith("SCAN RESULT")]
 
-    lengths = "/".join(str(chain.length) for chain in chains)
+    lengths = "/".join(str(length) for _, length, _ in expected)
     figure = f"{len(passed)} of {len(chains)} chains shift (lengths {lengths})"
+    if flop_check:
+        figure += f", {sum(len(flops) for flops, _ in listed.values())} flops checked against the list"
     reasons = []
     if not summary:
         reasons.append(f"the simulation did not finish (log {log_path})")
@@ -582,6 +881,12 @@ def main():
         reasons.append(f"the simulation exited with {status} (log {log_path})")
     if problems:
         reasons.append(f"{len(problems)} differences from the stitch report or route")
+    if arguments.chain_list and not flop_check:
+        reasons.append("the flops of the list were not checked")
+    elif flop_check and len(flop_results) != len(listed):
+        reasons.append(f"the flop check reported {len(flop_results)} of {len(listed)} chains")
+    if list_problems:
+        reasons.append(f"{len(list_problems)} differences between the chain list and the netlist")
     if not reasons and len(passed) == len(chains):
         print(f"{label}: PASS, {figure}")
         return 0
