@@ -34,3 +34,6 @@ help:
 -include mk/hold_classes.mk
 -include mk/spread.mk
 -include mk/grade.mk
+-include mk/revision_b.mk
+-include mk/power.mk
+-include mk/b_bench.mk

@@ -59,7 +59,7 @@ SLICE_ECO_RESULTS := $(FLOW_BUILD)/txr_slice/results/asap7/txr_slice/eco
 SLICE_ECO_REPORTS := $(FLOW_BUILD)/txr_slice/reports/asap7/txr_slice/eco
 SLICE_ECO_VIEWS   := $(FLOW_BUILD)/txr_slice/views-eco
 
-slice_eco = $(call layout,txr_slice,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk FLOW_VARIANT=eco $(2))
+slice_eco = $(call layout,txr_slice,$(1),DESIGN_CONFIG=$(SLICE_BACKEND_CONFIG) FLOW_VARIANT=eco $(2))
 
 eco-slice:
 	+$(call locked,txr_slice,$(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_ECO_REPORTS)/6_timing_func.rpt)
@@ -88,7 +88,7 @@ $(FLOW_STAMPS)/eco-timing-slice: $(SLICE_ECO_RESULTS)/6_final.gds constraints/tx
 
 $(SLICE_ECO_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/eco-timing-slice
 	for mode in func shift; do \
-	  $(call layout_script,txr_slice,flow/slice_timing.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
+	  $(call layout_script,txr_slice,flow/slice_timing.tcl,DESIGN_CONFIG=$(SLICE_BACKEND_CONFIG) \
 	    FLOW_VARIANT=eco TIMING_DATABASE=6_final.odb TIMING_SPEF=6_final.spef \
 	    TIMING_SDC=$(CURDIR)/constraints/txr_slice.$$mode.sdc RUN_LOG_NAME_STEM=6_timing_$$mode) || exit 1; \
 	done
@@ -104,7 +104,7 @@ $(SLICE_ECO_VIEWS)/txr_slice.lef: $(FLOW_STAMPS)/eco-views-slice
 	mkdir -p $(SLICE_ECO_VIEWS)
 	grep -v '^set_driving_cell' constraints/txr_slice.func.sdc > $(SLICE_ECO_VIEWS)/txr_slice.views.sdc
 	for corner in fast typical slow; do \
-	  $(call layout_script,txr_slice,flow/level_views.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
+	  $(call layout_script,txr_slice,flow/level_views.tcl,DESIGN_CONFIG=$(SLICE_BACKEND_CONFIG) \
 	    FLOW_VARIANT=eco CORNERS=$$corner VIEWS_DATABASE=6_final.odb VIEWS_SPEF=6_final.spef \
 	    VIEWS_SDC=$(SLICE_ECO_VIEWS)/txr_slice.views.sdc VIEWS_DIR=$(SLICE_ECO_VIEWS) \
 	    RUN_LOG_NAME_STEM=slice_views_$$corner) || exit 1; \

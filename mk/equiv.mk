@@ -3,7 +3,7 @@
 # ============================================================================
 
 EQUIV_FLOW    := $(FLOW_BUILD)
-EQUIV_SOURCES := $(abspath $(sort $(wildcard rtl/*.sv)))
+EQUIV_SOURCES := $(abspath $(sort $(wildcard $(if $(REVISION),build/$(REVISION)/rtl,rtl)/*.sv)))
 
 EQUIV_SLICE_SYNTH    := $(EQUIV_FLOW)/txr_slice/synth
 EQUIV_SLICE_DATABASE ?= $(EQUIV_FLOW)/txr_slice/results/asap7/txr_slice/base/3_place.odb

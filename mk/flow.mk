@@ -3,14 +3,23 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Speed grade
+# Speed grade and revision
 # ----------------------------------------------------------------------------
 # GRADE=g11 builds the 1.1 GHz grade with the same rules in build/g11: its
 # constraints take the period from CORE_PERIOD_PS, its layout settings read
-# SPEED_GRADE, and its sign-off configurations carry the suffix _g11. The
-# 1.0 GHz build stays in build/flow.
-GRADE ?=
-ifeq ($(GRADE),)
+# SPEED_GRADE, and its sign-off configurations carry the suffix _g11.
+# REVISION=b builds revision b at 1.0 GHz in build/b from its patched
+# sources: its layout settings read LAYOUT_REVISION, and its sign-off
+# configurations carry the suffix -b. The base build stays in build/flow.
+GRADE    ?=
+REVISION ?=
+ifneq ($(GRADE),)
+ifneq ($(REVISION),)
+$(error GRADE and REVISION are not built together)
+endif
+endif
+
+ifeq ($(GRADE)$(REVISION),)
 GRADE_BUILD  := $(CURDIR)/build
 GRADE_SUFFIX :=
 export CORE_PERIOD_PS := 1000
@@ -20,13 +29,38 @@ GRADE_BUILD  := $(CURDIR)/build/g11
 GRADE_SUFFIX := _g11
 export CORE_PERIOD_PS := 909
 export SPEED_GRADE    := g11
+else ifeq ($(REVISION),b)
+GRADE_BUILD  := $(CURDIR)/build/b
+GRADE_SUFFIX := -b
+export CORE_PERIOD_PS  := 1000
+export SPEED_GRADE     := base
+export LAYOUT_REVISION := b
 else
-$(error GRADE is g11 or empty, not $(GRADE))
+$(error GRADE is g11 or empty and REVISION is b or empty, not '$(GRADE)' and '$(REVISION)')
 endif
 
 FLOW_BUILD  := $(GRADE_BUILD)/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
-RTL_SOURCES  = $(sort $(wildcard rtl/*.sv))
+
+# A revision's settings include the base settings and add its own, in
+# files of their own, so that the released settings stay as they are.
+REVISION_SUFFIX      := $(if $(REVISION),-$(REVISION))
+SLICE_CONFIG         := $(CURDIR)/flow/txr_slice/config$(REVISION_SUFFIX).mk
+SLICE_BACKEND_CONFIG := $(CURDIR)/flow/txr_slice/backend$(REVISION_SUFFIX).mk
+TOP_CONFIG           := $(CURDIR)/flow/txr_top/config$(REVISION_SUFFIX).mk
+TOP_BACKEND_CONFIG   := $(CURDIR)/flow/txr_top/backend$(REVISION_SUFFIX).mk
+RTL_SOURCES  = $(sort $(wildcard $(if $(REVISION),build/$(REVISION)/rtl,rtl)/*.sv))
+
+# Files that only a revision's layout reads
+ifeq ($(REVISION),b)
+B_SCAN_SCRIPTS         := flow/scan_restitch.tcl flow/scan_link_hold.tcl
+REVISION_SLICE_LAYOUT  := flow/txr_slice/config-b.mk
+REVISION_SLICE_BACKEND := flow/txr_slice/config-b.mk flow/txr_slice/backend-b.mk flow/slice_cts_pre_b.tcl \
+                          flow/slice_cts_post_b.tcl flow/slice_grt_post_b.tcl $(B_SCAN_SCRIPTS)
+REVISION_TOP_LAYOUT    := flow/txr_top/config-b.mk
+REVISION_TOP_BACKEND   := flow/txr_top/config-b.mk flow/txr_top/backend-b.mk flow/top_post_cts_b.tcl \
+                          $(B_SCAN_SCRIPTS)
+endif
 
 SLICE_SYNTH   := $(FLOW_BUILD)/txr_slice/synth
 SLICE_RESULTS := $(FLOW_BUILD)/txr_slice/results/asap7/txr_slice/base
@@ -36,17 +70,19 @@ SLICE_LAYOUT  := flow/txr_slice/config.mk flow/scan_swap.tcl flow/scan_stitch.tc
                  flow/slice_macros.tcl flow/slice_bank_row.tcl flow/slice_pdn.tcl \
                  flow/slice_grid.tcl flow/slice_pins.tcl flow/slice_pick_region.tcl \
                  flow/tapcell.tcl flow/report_placement.tcl flow/spare_islands.tcl flow/estimate_rules.tcl \
-                 tools/flow.mk
+                 tools/flow.mk $(REVISION_SLICE_LAYOUT)
 SLICE_BACKEND := flow/txr_slice/config.mk flow/txr_slice/backend.mk flow/slice_cts_pre.tcl \
-                 flow/slice_cts_post.tcl tools/flow.mk
+                 flow/slice_cts_post.tcl tools/flow.mk $(REVISION_SLICE_BACKEND)
 
 TOP_SYNTH   := $(FLOW_BUILD)/txr_top/synth
 TOP_RESULTS := $(FLOW_BUILD)/txr_top/results/asap7/txr_top/base
 TOP_LAYOUT  := flow/txr_top/config.mk flow/scan_swap.tcl flow/top_scan_stitch.tcl \
                flow/top_macros.tcl flow/top_pdn.tcl flow/top_pins.tcl flow/tapcell.tcl \
-               flow/report_placement.tcl flow/spare_islands.tcl flow/estimate_rules.tcl tools/flow.mk
+               flow/report_placement.tcl flow/spare_islands.tcl flow/estimate_rules.tcl tools/flow.mk \
+               $(REVISION_TOP_LAYOUT)
 TOP_BACKEND := flow/txr_top/config.mk flow/txr_top/backend.mk flow/top_clock_tree.tcl \
-               flow/top_post_cts.tcl flow/top_shift_mode.tcl constraints/txr_top.shift.sdc tools/flow.mk
+               flow/top_post_cts.tcl flow/top_shift_mode.tcl constraints/txr_top.shift.sdc tools/flow.mk \
+               $(REVISION_TOP_BACKEND)
 
 # Other targets read these build folders while a run may rebuild them, so
 # every run of a level holds that level's lock, and make looks at its files
@@ -146,12 +182,12 @@ $(SLICE_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place-slice
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_SYNTH)/txr_slice.v $(SLICE_RESULTS)/1_2_yosys.v
 	cp constraints/txr_slice.func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
-	$(call layout,txr_slice,place)
+	$(call layout,txr_slice,place,DESIGN_CONFIG=$(SLICE_CONFIG))
 
 # The stages after placement read backend.mk, which includes config.mk, so
 # a change to backend.mk or a hook restarts the flow at the clock tree and
 # leaves placement alone.
-slice_backend = $(call layout,txr_slice,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk $(2))
+slice_backend = $(call layout,txr_slice,$(1),DESIGN_CONFIG=$(SLICE_BACKEND_CONFIG) $(2))
 
 cts-slice:
 	+$(call locked,txr_slice,$(SLICE_RESULTS)/4_cts.odb)
@@ -203,7 +239,7 @@ $(FLOW_STAMPS)/timing-slice: $(SLICE_RESULTS)/6_final.gds constraints/txr_slice.
 
 $(SLICE_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/timing-slice
 	for mode in func shift; do \
-	  $(call layout_script,txr_slice,flow/slice_timing.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
+	  $(call layout_script,txr_slice,flow/slice_timing.tcl,DESIGN_CONFIG=$(SLICE_BACKEND_CONFIG) \
 	    TIMING_DATABASE=6_final.odb TIMING_SPEF=6_final.spef \
 	    TIMING_SDC=$(CURDIR)/constraints/txr_slice.$$mode.sdc RUN_LOG_NAME_STEM=6_timing_$$mode) || exit 1; \
 	done
@@ -212,7 +248,7 @@ $(SLICE_REPORTS)/6_timing_func.rpt: $(FLOW_STAMPS)/timing-slice
 # at their launch and capture registers (flow's extraction)
 .PHONY: loop-paths
 loop-paths: gds-slice
-	$(call layout_script,txr_slice,flow/loop_paths.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
+	$(call layout_script,txr_slice,flow/loop_paths.tcl,DESIGN_CONFIG=$(SLICE_BACKEND_CONFIG) \
 	  LOOP_REPORT=$(SLICE_REPORTS)/loop_paths.txt)
 	cat $(SLICE_REPORTS)/loop_paths.txt
 
@@ -233,7 +269,7 @@ $(SLICE_VIEWS)/txr_slice.lef: $(FLOW_STAMPS)/views-slice
 	mkdir -p $(SLICE_VIEWS)/new
 	grep -v '^set_driving_cell' constraints/txr_slice.func.sdc > $(SLICE_VIEWS)/new/txr_slice.views.sdc
 	for corner in fast typical slow; do \
-	  $(call layout_script,txr_slice,flow/level_views.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_slice/backend.mk \
+	  $(call layout_script,txr_slice,flow/level_views.tcl,DESIGN_CONFIG=$(SLICE_BACKEND_CONFIG) \
 	    CORNERS=$$corner VIEWS_DATABASE=6_final.odb VIEWS_SPEF=6_final.spef \
 	    VIEWS_SDC=$(SLICE_VIEWS)/new/txr_slice.views.sdc VIEWS_DIR=$(SLICE_VIEWS)/new \
 	    RUN_LOG_NAME_STEM=slice_views_$$corner) || exit 1; \
@@ -297,11 +333,11 @@ $(TOP_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place-top
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH)/txr_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/txr_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call layout,txr_top,place)
+	$(call layout,txr_top,place,DESIGN_CONFIG=$(TOP_CONFIG))
 
 # The stages after placement read backend.mk, which includes config.mk, so
 # a change to backend.mk or a hook restarts the flow at the clock tree.
-top_backend = $(call layout,txr_top,$(1),DESIGN_CONFIG=$(CURDIR)/flow/txr_top/backend.mk $(2))
+top_backend = $(call layout,txr_top,$(1),DESIGN_CONFIG=$(TOP_BACKEND_CONFIG) $(2))
 
 cts-top:
 	+$(call locked,txr_top,$(TOP_RESULTS)/4_cts.odb)
@@ -352,7 +388,7 @@ $(TOP_RESULTS)/6_final.gds: $(FLOW_STAMPS)/gds-top
 # the same grid, so its DEF must give the points that are written.
 signoff-top: gds-top
 	python3 scripts/bump_sources.py $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final.def --toml signoff/txr_top.common.toml \
-	  --bumps 36 $(if $(GRADE),--check)
+	  --bumps 36 $(if $(GRADE)$(REVISION),--check)
 	signoff run signoff/txr_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Picture of the routed top, drawn by OpenROAD from the final DEF
@@ -384,17 +420,17 @@ picture-spares: gds-top
 # Constraints that match nothing, unconstrained endpoints, illegal macros and
 # open supply pins, once for each mode.
 check-flow-slice: place-slice
-	$(call layout_script,txr_slice,flow/check_placed.tcl,CHECK_DATABASE=3_place.odb CHECK_SDC=$(CURDIR)/constraints/txr_slice.func.sdc)
-	$(call layout_script,txr_slice,flow/check_placed.tcl,CHECK_DATABASE=3_place.odb CHECK_SDC=$(CURDIR)/constraints/txr_slice.shift.sdc)
+	$(call layout_script,txr_slice,flow/check_placed.tcl,DESIGN_CONFIG=$(SLICE_CONFIG) CHECK_DATABASE=3_place.odb CHECK_SDC=$(CURDIR)/constraints/txr_slice.func.sdc)
+	$(call layout_script,txr_slice,flow/check_placed.tcl,DESIGN_CONFIG=$(SLICE_CONFIG) CHECK_DATABASE=3_place.odb CHECK_SDC=$(CURDIR)/constraints/txr_slice.shift.sdc)
 
 check-flow-top: place-top
-	$(call layout_script,txr_top,flow/check_placed.tcl,CHECK_DATABASE=3_place.odb CHECK_SDC=$(CURDIR)/constraints/txr_top.func.sdc)
-	$(call layout_script,txr_top,flow/check_placed.tcl,CHECK_DATABASE=3_place.odb CHECK_SDC=$(CURDIR)/constraints/txr_top.shift.sdc)
+	$(call layout_script,txr_top,flow/check_placed.tcl,DESIGN_CONFIG=$(TOP_CONFIG) CHECK_DATABASE=3_place.odb CHECK_SDC=$(CURDIR)/constraints/txr_top.func.sdc)
+	$(call layout_script,txr_top,flow/check_placed.tcl,DESIGN_CONFIG=$(TOP_CONFIG) CHECK_DATABASE=3_place.odb CHECK_SDC=$(CURDIR)/constraints/txr_top.shift.sdc)
 
 # The case names a port that the slice lacks and leaves the outputs without
 # a delay, so the check must fail on it.
 check-flow-fail: place-slice
-	if $(call layout_script,txr_slice,flow/check_placed.tcl,CHECK_DATABASE=3_place.odb \
+	if $(call layout_script,txr_slice,flow/check_placed.tcl,DESIGN_CONFIG=$(SLICE_CONFIG) CHECK_DATABASE=3_place.odb \
 	     CHECK_SDC=$(CURDIR)/tests/cases/txr_slice.unmatched.sdc RUN_LOG_NAME_STEM=check_placed_fail); then \
 	  echo "check-flow-fail: the check passed constraints with a dead name and a gap"; exit 1; \
 	else echo "check-flow-fail: the check failed as it must"; fi
@@ -403,9 +439,9 @@ check-flow-fail: place-slice
 # Floorplan checks
 # ----------------------------------------------------------------------------
 check-floorplan: place-slice
-	$(call layout_script,txr_slice,scripts/check_floorplan.tcl,CHECK_DATABASE=3_place.odb)
+	$(call layout_script,txr_slice,scripts/check_floorplan.tcl,DESIGN_CONFIG=$(SLICE_CONFIG) CHECK_DATABASE=3_place.odb)
 	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-	  $(call layout_script,txr_top,scripts/check_floorplan.tcl,CHECK_DATABASE=3_place.odb); \
+	  $(call layout_script,txr_top,scripts/check_floorplan.tcl,DESIGN_CONFIG=$(TOP_CONFIG) CHECK_DATABASE=3_place.odb); \
 	else echo "check_floorplan: txr_top is not placed, so it is not checked"; fi
 
 # $(call floorplan_fault,NAME,VARIABLES,FAULT) runs the slice's check on a

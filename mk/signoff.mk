@@ -6,13 +6,15 @@ OWN_CHECKS := flat-timing ir-sum scan-shift check-reset-netlist check-slvt check
 
 .PHONY: signoff own-checks
 
-# Every revision at 1.0 GHz, the base first, then the 1.1 GHz grade. In
+# Every revision at 1.0 GHz, the base first, then the 1.1 GHz grade, then
+# revision b. In
 # each the slice runs first, because the top reads its views and GDS and its
 # sign-off verdict. Every step runs even when an earlier one fails, and the
 # target fails at the end if any did.
 SIGNOFF_STEPS := signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco \
                  signoff-top-metal own-checks-metal signoff-top-eco-metal own-checks-eco-metal \
-                 signoff-slice-g11 signoff-top-g11 own-checks-g11
+                 signoff-slice-g11 signoff-top-g11 own-checks-g11 \
+                 signoff-slice-b signoff-top-b own-checks-b
 
 signoff:
 	@failed=""; \
@@ -37,7 +39,7 @@ own-checks:
 # they run after make signoff, each into a folder of its own that leaves the
 # recorded runs in place for the hand-off.
 RELEASE_CONFIGS := txr_slice txr_top txr_slice-eco txr_top-eco txr_top-metal txr_top-eco-metal \
-                   txr_slice_g11 txr_top_g11
+                   txr_slice_g11 txr_top_g11 txr_slice-b txr_top-b
 
 .PHONY: release-bars
 release-bars:

@@ -13,7 +13,7 @@ SPREAD_BUILD := $(GRADE_BUILD)/spread
 
 # $(call spread_stage,LEVEL,STAGE,PARASITICS,TABLE)
 define spread_stage
-$(call layout_script,$(1),flow/timer_spread.tcl,DESIGN_CONFIG=$(CURDIR)/flow/$(1)/backend.mk \
+$(call layout_script,$(1),flow/timer_spread.tcl,DESIGN_CONFIG=$(CURDIR)/flow/$(1)/backend$(REVISION_SUFFIX).mk \
   SPREAD_STAGE=$(2) SPREAD_PARASITICS=$(3) SPREAD_REPORT=$(4) RUN_LOG_NAME_STEM=timer_spread_$(2))
 endef
 

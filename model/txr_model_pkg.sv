@@ -705,11 +705,12 @@ package txr_model_pkg;
       return buffer[slice].size();
     endfunction
 
-    // Value that a read at a csr_clk edge ending this cycle would return
+    // Value that a read at a csr_clk edge ending this cycle would return. The
+    // ID is the package's, so each revision's bench checks its value itself.
     function bit [31:0] register_value(bit [11:0] addr);
       slice_out_t selected;
       case (addr)
-        ADDR_ID:            return metal ? 32'h5458_5202 : ID_VALUE;
+        ADDR_ID:            return ID_VALUE;
         ADDR_STATUS:        return {29'b0, status_credit_error, status_unmapped, status_overflow};
         ADDR_MISSES:        return miss_count;
         ADDR_REFETCHES:     return refetch_count;

@@ -46,6 +46,14 @@ step flow-slice-g11         make check-flow-slice-g11 check-floorplan-g11
 step early-slice-g11        make early-slice-g11
 step early-top-g11          make early-top-g11
 
+# Revision b: its sign-off groups that need only the sources, placement of
+# its slice with the flow checks, and the early checks of both its levels
+step b-sources              make b-sources
+step signoff-slice-b-function signoff run signoff/txr_slice-b.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_txr_slice_b
+step signoff-top-b-function signoff run signoff/txr_top-b.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_txr_top_b
+step flow-slice-b           make check-flow-slice-b check-floorplan-b
+step early-slice-b          make early-slice-b
+step early-top-b            make early-top-b
 # Floorplan and scan targets, and the check failing on a bad input
 step floorplan-slice        make check-floorplan
 step floorplan-bad-input    make check-floorplan-fail
@@ -56,6 +64,7 @@ step reset-bad-input        make check-reset-fail
 step reset-netlist          make check-reset-netlist
 step scan-shift-slice       make scan-shift-slice
 step scan-shift-bad-input   make scan-shift-fail
+step scan-list-bad-input    make scan-shift-list-fail
 step slvt                   make check-slvt
 step slvt-bad-input         make check-slvt-fail
 step ir-sum-bad-input       make ir-sum-fail
