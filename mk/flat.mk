@@ -18,6 +18,7 @@ FLAT_SKEW_PS             ?= 100
 FLAT_UTILIZATION_MAX_PCT ?= 100
 FLAT_SLICE_COPIES        ?= 8
 FLAT_PATH_COUNT          ?= 5
+FLAT_MACRO_CELLS         ?= fakeregfile_*
 
 # The grade and revision b are timed as their views and sign-off time
 # them, each gate input alone. Release 1.2's figures were taken with the
@@ -122,7 +123,7 @@ flat_timing_vars = FLAT_STEP=timing FLAT_MODE=$(1) FLAT_SDC=$(CURDIR)/constraint
   FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SOURCE="$(FLAT_SOURCE)" FLAT_SLICE_COPIES=$(FLAT_SLICE_COPIES) \
   FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) FLAT_CORE_INSERTION_PS=$(FLAT_CORE_INSERTION_PS) \
   FLAT_CSR_INSERTION_PS=$(FLAT_CSR_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
-  FLAT_TIMER_TCL=$(FLAT_TIMER_TCL)
+  FLAT_TIMER_TCL=$(FLAT_TIMER_TCL) 'FLAT_MACRO_CELLS=$(FLAT_MACRO_CELLS)'
 
 # Each mode is timed at SS and at FF in sessions of their own. The SLVT
 # share runs through make as well, so that a dry run only lists it.

@@ -264,12 +264,15 @@ report_checks -through $boundary -path_delay [lindex $checks 1] -scenes $corner
 # ----------------------------------------------------------------------------
 # Latency of every flop, in the slices too, at the slow corner. Macros and
 # clock gates are no sinks of the tree.
+# The ring macros' view carries no macro attribute, so they are also known
+# by their cell name. Without that, revision b's gated bank pins, which are
+# clocked after the registers on purpose, were counted as register sinks.
 proc clock_sinks {clock} {
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    if {![get_property [$pin instance] is_macro]} {
-      lappend sinks $pin
-    }
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match $::env(FLAT_MACRO_CELLS) [get_property $inst ref_name]]} continue
+    lappend sinks $pin
   }
   return $sinks
 }
