@@ -78,6 +78,13 @@ foreach bank [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fak
     incr found
   }
 }
+# Clock slew at each macro pin
+foreach bank [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] { get_full_name $cell }]] {
+  foreach clock_pin {rclk wclk} {
+    with_output_to_variable text [list report_slews -scenes slow [get_pins $bank/$clock_pin]]
+    puts $report "$bank/$clock_pin slew at SS: [string trim $text]"
+  }
+}
 puts $report [format "mean register clock arrival slow %.1f ps, fast %.1f ps" \
   [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
 close $report

@@ -44,7 +44,7 @@ define top_views
 mkdir -p $(1)
 grep -v '^set_driving_cell' constraints/txr_top.func.sdc > $(1)/txr_top.views.sdc
 for corner in $(VIEW_CORNERS); do \
-  $(call layout_script,txr_top,flow/level_views.tcl,DESIGN_CONFIG=$(CURDIR)/flow/txr_top/backend.mk \
+  $(call layout_script,txr_top,flow/level_views.tcl,DESIGN_CONFIG=$(TOP_BACKEND_CONFIG) \
     FLOW_VARIANT=$(2) SLICE_VIEWS=$(3) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(3)/txr_slice_typical.lib' \
     CORNERS=$$corner VIEWS_DATABASE=6_final.odb VIEWS_SPEF=6_final.spef \
     VIEWS_SDC=$(1)/txr_top.views.sdc VIEWS_DIR=$(1) RUN_LOG_NAME_STEM=top_views_$$corner) || exit 1; \
@@ -129,7 +129,7 @@ endef
 HANDOFF_SDC             := $(HANDOFF)/constraints
 HANDOFF_CHECK           := $(HANDOFF)/check
 HANDOFF_JOBS            ?= 4
-HANDOFF_REVISIONS       := base eco metal eco-metal g11
+HANDOFF_REVISIONS       := base eco metal eco-metal g11 b
 PORT_SLACK_TOLERANCE_PS := 1
 
 HANDOFF_RUNS_base      := txr_slice txr_top
@@ -137,6 +137,7 @@ HANDOFF_RUNS_eco       := txr_slice-eco txr_top-eco
 HANDOFF_RUNS_metal     := txr_slice txr_top-metal
 HANDOFF_RUNS_eco-metal := txr_slice-eco txr_top-eco-metal
 HANDOFF_RUNS_g11       := txr_slice_g11 txr_top_g11
+HANDOFF_RUNS_b         := txr_slice-b txr_top-b
 HANDOFF_RUNS           := $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_RUNS_$(revision))))
 
 run_level  = $(firstword $(subst -, ,$(patsubst %_g11,%,$(1))))
@@ -229,7 +230,7 @@ mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
 @echo "handoff $(1): $(HANDOFF)/$(1), manifest $(HANDOFF)/$(1)/manifest.txt"
 endef
 
-handoff: handoff-base handoff-eco handoff-metal handoff-eco-metal handoff-g11
+handoff: handoff-base handoff-eco handoff-metal handoff-eco-metal handoff-g11 handoff-b
 
 handoff-base:
 	$(call check_runs,base,,$(SLICE_RESULTS),$(SLICE_VIEWS),$(TOP_RESULTS))
@@ -296,6 +297,20 @@ handoff-g11:
 	$(MAKE) --no-print-directory views-top-g11
 	$(call handoff_sdc,$(HANDOFF_RUNS_g11))
 	$(call write_handoff,g11,_g11,$(G11_SLICE_RESULTS),$(G11_SLICE_VIEWS),$(G11_TOP_RESULTS),$(G11_TOP_VIEWS))
+
+# Revision b is its own pair of layouts and runs, built with REVISION=b in
+# build/b. Its top views are written there by the same rule, with b's
+# settings.
+B_FLOW          := $(CURDIR)/build/b/flow
+B_SLICE_HANDOFF := $(B_FLOW)/txr_slice/results/asap7/txr_slice/base
+B_TOP_HANDOFF   := $(B_FLOW)/txr_top/results/asap7/txr_top/base
+
+.PHONY: handoff-b
+handoff-b:
+	$(call check_runs,b,-b,$(B_SLICE_HANDOFF),$(B_FLOW)/txr_slice/views,$(B_TOP_HANDOFF))
+	$(MAKE) --no-print-directory views-top-b
+	$(call handoff_sdc,$(HANDOFF_RUNS_b))
+	$(call write_handoff,b,-b,$(B_SLICE_HANDOFF),$(B_FLOW)/txr_slice/views,$(B_TOP_HANDOFF),$(B_FLOW)/txr_top/views)
 
 # ----------------------------------------------------------------------------
 # Check of the hand-off constraints
@@ -367,7 +382,9 @@ check-handoff-sdc:
 # The check must fail on a hand-off SDC without the miss inputs' setup
 # budget, on one that names a port that does not exist, on the repository's
 # own constraints, which read the helper, on a port slack file with one
-# line cut short, and on the grade's file with the 1.0 GHz period. The generator must refuse the shift-mode constraints on the
+# line cut short, on the grade's file with the 1.0 GHz period and on
+# revision b's file without the miss inputs' setup budget. The generator
+# must refuse the shift-mode constraints on the
 # functional timing step, whose endpoint slacks they do not give again.
 HANDOFF_FAIL_REVISION := base
 HANDOFF_FAIL_RUN      := txr_top
@@ -410,6 +427,12 @@ check-handoff-sdc-fail:
 	sed 's/^set core_period 909$$/set core_period 1000/' $$sdc > $(HANDOFF_FAIL_FOLDER)/grade_period.sdc; \
 	! cmp -s $$sdc $(HANDOFF_FAIL_FOLDER)/grade_period.sdc || { echo "check-handoff-sdc-fail: the edit of $$sdc changed nothing"; exit 1; }
 	@$(call expect_failure,grade_period,$(HANDOFF_FAIL_FOLDER)/grade_period.sdc,$(HANDOFF_SDC)/txr_top_g11/$(HANDOFF_FAIL_NAME).ports,$(HANDOFF_FAIL_GRADE),g11,txr_top_g11)
+	@sdc=$(HANDOFF)/b/sdc/$(HANDOFF_FAIL_NAME).sdc; \
+	test -f $$sdc || { echo "check-handoff-sdc-fail: $$sdc is missing"; exit 1; }; \
+	sed '$(HANDOFF_FAIL_CUT)' $$sdc > $(HANDOFF_FAIL_FOLDER)/revision_b.sdc; \
+	test $$(($$(wc -l < $$sdc) - $$(wc -l < $(HANDOFF_FAIL_FOLDER)/revision_b.sdc))) -eq 1 \
+	  || { echo "check-handoff-sdc-fail: the edit of $$sdc took out other than one line"; exit 1; }
+	@$(call expect_failure,revision_b,$(HANDOFF_FAIL_FOLDER)/revision_b.sdc,$(HANDOFF_SDC)/txr_top-b/$(HANDOFF_FAIL_NAME).ports,$(HANDOFF_FAIL_BUDGET),b,txr_top-b)
 	@if SIGNOFF_TIMING=$(HANDOFF_SIGNOFF)/$(HANDOFF_FAIL_RUN)/timing/func/SS CONSTRAINTS=constraints/txr_top.shift.sdc \
 	     HANDOFF_SDC=$(HANDOFF_FAIL_FOLDER)/generator.sdc PORT_SLACKS=$(HANDOFF_FAIL_FOLDER)/generator.ports \
 	     TOLERANCE_PS=$(PORT_SLACK_TOLERANCE_PS) openroad -no_splash -no_init -threads 1 -exit flow/handoff_sdc.tcl \
