@@ -84,3 +84,9 @@ release-1.3,2026-12-22,txr_top-metal,sign-off,142.6,0.0,10.7,,0,3097.0,672c243,"
 release-1.3,2026-12-22,txr_top-eco-metal,sign-off,142.6,0.0,10.7,,0,3097.0,672c243,"--record: SIGNOFF PASS, 30 checks; --release: SIGNOFF PASS, 31 checks"
 release-1.3,2026-12-22,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,672c243,"--record: SIGNOFF PASS, 28 checks; --release: SIGNOFF PASS, 29 checks; files equal to run g11-4"
 release-1.3,2026-12-22,txr_top_g11,sign-off,80.3,0.0,8.7,,0,3078.5,672c243,"--record: SIGNOFF OPEN on the equiv tool row (15 csr_clk spare flops undecided), 28 passed; --release: FAIL on that item, 29 passed; own routed-top proof passes"
+b-0,2026-12-23,txr_slice-b,sign-off,53.9,0.0,11.3,,0,3950.2,a82a683,"working tree before 5928b13: gated ring clocks, margins 18/12, no re-stitch; whole run SIGNOFF PASS, 28 checks, 22.88 mW"
+b-0,2026-12-23,txr_top-b,sign-off,102.8,0.0,10.0,,0,3114.3,a82a683,"whole run FAIL: bench on the model's ID, equiv left 6 csr_clk spare flops undecided; 188.2 mW"
+b-1,2026-12-23,txr_top-b,sign-off --only,68.6,0.0,10.3,,,2963.6,a82a683,"chains stitched again: equiv and rtl FAIL, the re-stitch moved a chain end that fed functional loads"
+b-2,2026-12-23,txr_slice-b,sign-off --only,48.2,0.0,11.4,,,3944.3,5928b13,"re-stitch keeps the last flop, slice setup margin 4; 22.89 mW"
+b-2,2026-12-23,txr_top-b,sign-off --only,103.9,0.0,10.1,,,2997.7,5928b13,"equiv and rtl pass"
+b-3,2026-12-23,txr_top-b,sign-off --only,111.9,0.0,9.8,,,2998.4,5928b13,"top setup margin 16 from the measured spread; flat +48.1/+8.3 ps, skew 87.5 ps"
