@@ -12,8 +12,9 @@ recomputed its budgets, and reported only faults that it could show with a
 failing case. A second reading of the plan later added the cases R-11 to R-14.
 Nothing was run for either reading. The plan was fixed as the table says, and
 the fix is in the Blencathra-TXR Specification. The cases R-15 to R-17
-concern the spare cells and the metal revision of release 1.1, and R-18 to
-R-22 the 1.1 GHz grade of release 1.3.
+concern the spare cells and the metal revision of release 1.1, R-18 to
+R-22 the 1.1 GHz grade of release 1.3, and R-23 to R-26 revision ``b`` of
+release 1.4.
 
 2 Findings
 ==========
@@ -116,4 +117,22 @@ R-21  The grade's base release was not defined.         low      The grade is th
                                                                  and a 10 ps hold margin (release 1.2).
 R-22  Budgets rounded down give the inside 0.1 ps       low      Every grade budget is rounded up, to 410 and     none: the locked limits and the constraints
       more than the share (409.05 and 818.1 ps).                 819 ps (Specification 16.1).                     hold the rounded-up figures
+R-23  The macro clock gate costs the enable paths 60    high     The gate's clock pin is balanced with the        enable, read data and pin hold slacks of the
+      to 85 ps at SS, and its enable setup exceeds the           registers and the macro pins are clocked later   trial placement and the final slice, flat
+      macro's. With the macro pins balanced, the write           (about 78 ps at SS). The enables keep +77 ps or  timing and the slice view's minimum period
+      enables keep only about +20 to +40 ps and the              more, the read data path more than +350 ps, and  (runs/revision_b.rst, section 3.1)
+      slice view's minimum period can pass 1.0 ns.               the repair pads the write pins' hold
+                                                                 (Specification 17.2).
+R-24  The slice's tree scripts build a bank buffer      high     Revision b's own tree hooks find the macro pins  bank clock arrival and slew against the
+      only for macro pins on ungated nets, so a gated            behind a clock gate by query and give each gate  register mean, and the 1.0 GHz slice's files
+      macro pin would be driven by the gate alone                a bank buffer. The released hooks stay as they   byte-identical in the release run
+      (330 to 400 ps of slew, banks about 170 ps late).          are.                                             (runs/revision_b.rst, section 3.2;
+                                                                                                                  runs/release_1_4.rst)
+R-25  The power breakdown charged the 2.5 mW sign-off   medium   The breakdown names the allowance, the rule to   power of both levels by part
+      allowance to the macros' data pins, and the slice          rework the idle write data is dropped, and the   (runs/revision_b.rst, section 4;
+      target times eight exceeded the top's.                     top's target is eight slices at 27.0 mW and its  runs/release_1_4.rst)
+                                                                 own 5.2 mW (222 mW).
+R-26  Revision b with the held grant always on would    high     Revision b takes the metal revision's function   the ECO script on revision b's routed slice:
+      ship a function that still awaits the fetcher              without the held grant and keeps its provision   one inverter added, none moved, +44.8 ps setup
+      team's approval.                                           (Specification 17.1).                            (runs/revision_b.rst, section 8)
 ===== ================================================= ======== ================================================ ===============================================

@@ -1087,7 +1087,73 @@ No clock is skewed on purpose at the grade, and the pick loop needed no
 change of its tree. Its launch and capture clock arrivals and its worst
 paths at each layout of the grade are given in the grade's run record.
 
-17 Revision status
+17 Revision b
+=============
+
+17.1 Function and construction
+------------------------------
+
+Revision ``b`` is a full-layer revision of both levels at 1.0 GHz. Its
+function is that of the metal revision (section 15): the credit error flag
+``STATUS[2]``, with ``ID`` reading 0x5458_5203. The held grant of section
+13 is not part of it. Its provision stays in the slice's netlist, so the
+ECO script of section 13 still applies to the routed slice of revision
+``b``. The RTL is the base RTL with the metal revision's patch and the
+patch ``eco/b/rtl/txr_ring_clock_gates.patch``, and the testbenches are the
+base testbenches with the metal revision's bench patch and
+``eco/b/tb/txr_top_tb.patch``, which sets the expected ID. Pins, outlines,
+macros, layers, the drop split, the spare islands and the floorplan rules
+are those of release 1.2.
+
+17.2 Ring macro clocks
+----------------------
+
+Each ring macro's ``rclk`` and ``wclk`` pass through a clock gate of their
+own (``u_ring_memory.u_read_gate_N`` and ``u_write_gate_N``, behind the
+``txr_clock_gate`` wrapper), enabled by that port's enable and held open by
+``scan_en`` in shift mode. A macro holds its read data while no read is
+enabled, so the logic sees no change, and the pipeline of section 4.1 is
+unchanged. Each gate drives a BUFx12f bank buffer beside the macro, which
+drives the 25 fF pin.
+
+The gate's clock pin is a sink of the register tree, balanced with the
+registers, so the macro pins are clocked later by the gate and buffer, 76
+to 79 ps at SS and about 35 ps at FF. The alternative, balancing the macro
+pins, would take the same amount from every enable path and leave the
+tightest write enable about 1.5 ps short. With the gate balanced, the
+enables keep at least +77 ps at the gate, the read data path into the read
+stage keeps more than +350 ps, and the hold of the write pins is padded by
+the repair. Skew is measured over the registers, so the bank pins'
+offset of about +100 ps at SS is not skew. The figures of each layout are
+in the run record of revision ``b``.
+
+17.3 Scan chains
+----------------
+
+The chains of section 12 are stitched by location after global placement
+and stitched again once the clock tree is built. Each chain keeps its flops,
+its first and its last flop, and the flops between are ordered by clock
+leaf, the latest leaf first in bands of 4 ps and the nearest leaf and flop
+next, so that most links stay on one leaf and a link between leaves runs
+from the later to the earlier arrival. A spare flop stays in its region's
+chain but no longer follows its nearest chain flop (section 14.4). In the
+slice, a scan input still short of the hold margin after that gets the
+smallest HB delay cell that covers it, ahead of the repair. The chains of
+each routed level are delivered as ordered lists with the inversion at
+each flop (Blencathra-TXR Integration Notes, section 9.1).
+
+17.4 Repair margins
+-------------------
+
+Wires are estimated from the extraction rules, and the views and flat
+timing time each gate input alone, as for the grade (section 16.2). The
+setup margin of each level's repair is the largest amount by which global
+route reads an end better than sign-off, among the ends within 100 ps of
+the worst, measured on revision ``b``'s own layouts: 3.8 ps for the slice
+and 15.1 ps for the top, so 4 and 16 ps. The hold margins stay at 12 and
+10 ps.
+
+18 Revision status
 ==================
 
 The RTL of the base revision is frozen at commit 7ba7679, the last RTL change
@@ -1103,4 +1169,7 @@ started. Both touch assertions only, and the synthesized netlists are
 unchanged. The ECO revision and the metal revision change the RTL only
 through patches applied to a copy, and the spare cells of both levels are
 added in the layout, not in the RTL. The 1.1 GHz grade of release 1.3 uses
-the frozen RTL unchanged.
+the frozen RTL unchanged. Revision ``b`` of release 1.4 is also a patched
+copy (section 17.1). Its patch adds the macro clock gates and the new ID,
+and the reference model now returns the package's ID, so that each
+revision's testbench checks the value itself.
