@@ -13,7 +13,7 @@ registers are described in the Blencathra-TXR Interface, and its timing
 inside in the Blencathra-TXR Specification.
 
 The block exists in two revisions. The base revision is laid out at both
-levels, each with a whole sign-off run (section 12). The ECO revision
+levels, each with a whole sign-off run (section 13). The ECO revision
 changes only the slice, in which the hold enable's input is driven from the
 reset by one added inverter on fill sites of the routed base slice, with
 the touched nets routed again. The top of the ECO revision is the base top,
@@ -32,13 +32,21 @@ budgets keep their share of the shorter cycle (section 6), and its hand-off
 files are the revision ``g11`` of ``make handoff``. The grade has no ECO or
 metal revision.
 
+Release 1.4 adds revision ``b`` of both levels at 1.0 GHz (``txr_slice-b``
+and ``txr_top-b``, section 12). It has the metal revision's function with
+``ID`` 0x5458_5203, gates the ring macros' clocks and stitches the scan
+chains on the built clock tree. Its pins, outlines and abstract are those of
+the base, and its hand-off files are the revision ``b`` of ``make
+handoff``.
+
 2 Hand-off files
 ================
 
 ``make handoff`` writes the files of each revision into
 ``build/handoff/base/``, ``build/handoff/eco/``, ``build/handoff/metal/``
-(the metal top with the base slices) and ``build/handoff/eco-metal/`` (the
-metal top with the ECO slices), together with a
+(the metal top with the base slices), ``build/handoff/eco-metal/`` (the
+metal top with the ECO slices), ``build/handoff/g11/`` and
+``build/handoff/b/``, together with a
 ``manifest.txt`` that gives the sha256 of every file, its source and the
 sign-off run that made each netlist and parasitics file. A revision is
 written only when the whole sign-off run of each of its levels exists, each
@@ -62,6 +70,8 @@ File                                  Use
 ``spef/<level>.<corner>.spef``        parasitics of each level at SS, TT and FF, from its sign-off run
 ``sdc/<level>.<mode>.<corner>.sdc``   constraints of each level in each mode and at each corner
                                       (section 2.1)
+``scan/<level>.chains.txt``           scan chains of each level in shift order, from its routed
+                                      netlist (section 9.1)
 ===================================== ================================================================
 
 Each Liberty view is written by a run of the layout tool with one corner
@@ -359,6 +369,68 @@ Chain     Length       Top flops (spare)  Inverts
 7         5,202        484 (0)            no
 ========= ============ ================== =========
 
+9.1 Chain lists
+---------------
+
+Each hand-off folder holds a chain list of each level,
+``scan/txr_slice.chains.txt`` and ``scan/txr_top.chains.txt``. They are
+traced by ``scripts/scan_chain_list.py`` in the routed netlists
+(``6_final.v``) of the revision's results folders, the top's through the
+slice's. A list follows every chain from ``scan_in`` to ``scan_out`` and
+gives each scan flop in shift order, with the inversion of the value at its
+SI input against the value applied at ``scan_in``. Inverters and the QN
+output of every flop passed invert the value, and buffers and hold buffers
+do not. The top's list does not repeat the slice's flops. Where a top chain
+passes through a slice, the list gives the slice pins ``scan_in[j]`` and
+``scan_out[j]``, and the slice's list gives the flops between them.
+
+A list begins with comment lines (``#``) that describe the format. The
+header lines that follow are listed in the following table.
+
+=========== ================================================================
+Line        Content
+=========== ================================================================
+``level``   module of the level
+``source``  routed netlist that was traced
+``block``   module and routed netlist of the slice (top only)
+``chains``  number of chains
+=========== ================================================================
+
+The body has one line for each flop and for each slice pin, in chain order,
+and one count line for each chain at the end. Fields are separated by
+blanks, and instance names are written without Verilog escapes. The kinds
+of line are listed in the following table, with examples from the base
+top.
+
+========== ============================================ =========================================================
+Line       Fields                                       Example
+========== ============================================ =========================================================
+Flop       chain, position, instance, inversion         ``0 2 u_merger.g_channel[0].refetch_data_q[1]$_DFFE_PP_ 1``
+Slice pin  chain, position, instance, inversion, pin    ``0 486 g_slice[0].u_slice 1 scan_in[0]``
+Count      ``count``, chain, flops, own flops,          ``count 0 5203 485 1``
+           inversion at ``scan_out``
+========== ============================================ =========================================================
+
+Positions count from 1 at ``scan_in``. A ``scan_in`` line gives the
+position of the slice's first flop on the top chain, and a ``scan_out``
+line that of its last. The inversion is 1 where the value is complemented
+and 0 where it is not. A flop at position p of slice chain j therefore sits
+at position e + p - 1 of the top chain, where e is the position of the
+``scan_in[j]`` line, and its inversion is the exclusive OR of the two
+listed inversions. The flops of a count line include those inside the
+slices, and its own flops do not.
+
+The lists of the base, ECO, metal and ECO-and-metal revisions, written by
+the hand-off's writer from the layouts of run release-1.3 (commit 672c243,
+in ``/var/cache/chain-lists/handoff``), give the lengths and inversions of
+the table above, and apart from their ``source`` and ``block`` lines they
+are the same in all four revisions. The grade's slice list, written from
+the same run's grade layout, has 1,173, 1,182, 1,190 and 1,173 flops in
+chains 0 to 3, of which chains 0 and 3 invert. Revision ``b`` keeps each
+chain's flops and its first and last flop, and orders the flops between
+by clock leaf (section 12), so its lists differ from the base's in order
+and may differ in inversion.
+
 10 Spare cells
 ==============
 
@@ -463,7 +535,30 @@ because the block restarts with 8 credits per channel, and it sets
 ``STATUS[2]``. The outcome of each request that meets a surplus credit is
 given in the Blencathra-TXR Interface, section 8.
 
-12 Not signed off
+12 Revision b
+=============
+
+Revision ``b`` has the function of the metal revision (section 11) with
+``ID`` 0x5458_5203 and without the held grant, whose provision stays in the
+slice (Blencathra-TXR Specification, section 17). Pins, outlines, abstract,
+port budgets, modes and the test interface are those of the base. It is
+delivered as ``txr_slice-b`` and ``txr_top-b``.
+
+Each ring macro's ``rclk`` and ``wclk`` run only in the cycles in which
+that port is enabled, each behind a clock gate of its own whose test enable
+is ``scan_en``. The gate is clocked with the registers and drives a bank
+buffer, so the macro pins are clocked about 95 to 105 ps after the mean
+register arrival at SS, inside the slice. Nothing of this shows at the
+slice's pins. The slice's power on the workload is about 22.9 mW against
+39.1 mW in the base (runs/revision_b.rst).
+
+The scan chains of both levels are stitched again once the clock tree is
+built. Each chain keeps its flops, so the lengths of section 9 hold, but
+the order differs from the base's. The chain lists of section 9.1 give
+revision ``b``'s order and inversion, and a tester's patterns must be
+generated from them, not from the base's lists.
+
+13 Not signed off
 =================
 
 Every level of the four 1.0 GHz revisions and the grade's slice pass the

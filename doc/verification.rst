@@ -379,8 +379,10 @@ testbench has no metal patch.
 
 In the patched testbench the reference model runs with its metal option. The
 model then drops a credit that finds its counter full, sets ``STATUS[2]``
-with the timing of the Blencathra-TXR Specification (section 15.2) and reads
-0x5458_5202 from ``ID``. The option is off in the base and ECO testbenches.
+with the timing of the Blencathra-TXR Specification (section 15.2). Its
+``ID`` is the RTL package's (0x5458_5202 in the metal revision), and the
+testbench holds every ``ID`` read to 0x5458_5202 itself. The option is off in
+the base and ECO testbenches.
 Every output pin is compared with the model in every cycle, as in the base.
 
 The patch adds the parts listed in the following table.
@@ -514,8 +516,10 @@ Case                  Change                                       Runs that fai
                       edge
 ===================== ============================================ ==================================
 
-The first error of each failed run came from the comparison with the model.
-With the error limit raised, the testbench's own checks failed as well in
+In release 1.3 the first error of each failed run came from the comparison
+with the model. Since release 1.4 the model returns the package's ``ID``, and
+the case ``id_unchanged`` is caught by the testbench's own ``ID`` check in all
+six runs. With the error limit raised, the testbench's own checks failed as well in
 every caught case: ``STATUS`` and ``ID`` reads against the bench's own flag,
 and in ``base`` and ``pop_keeps_credit`` also the counter probe, pops with no
 credit left and refetches into a full receive buffer.
@@ -616,3 +620,200 @@ any share. ``make flat-timing-annotation-fail`` drops one loaded net from
 the slice's parasitics (``tests/cases/spef_net_dropped.awk``), and the
 check must fail on its eight copies. The former bound of 1% of the nets
 passed that input.
+
+11 Revision b
+=============
+
+11.1 Testbenches
+----------------
+
+Revision b puts the read and write clock of each ring macro behind its own
+clock gate (``u_ring_memory.u_read_gate_0`` to ``u_read_gate_3`` and
+``u_write_gate_0`` to ``u_write_gate_3``), enabled by the port's own read or
+write enable, with ``scan_en`` as the test enable. It is verified with the
+base testbenches, patched as the metal revision's and then by
+``eco/b/tb/txr_top_tb.patch``, which changes the ID that the top testbench
+expects to 0x5458_5203. The slice testbench has no patch. ``make
+b-sources`` writes the patched copies to ``build/b/rtl`` and
+``build/b/tb``.
+
+The reference model takes the ID from the RTL package, and the top
+testbench checks the value itself at every ``ID`` read. The model has no
+option for the clock gates. The macro's behavioural model holds its read
+data while no read is enabled, so a gated port clock changes no pin, and
+every output pin is compared with the model in every cycle as in the base.
+
+``make bench-slice-b`` and ``make bench-top-b`` run every run of
+``designs/txr_slice-b.json`` and ``designs/txr_top-b.json``, with builds in
+``build/b/bench_slice`` and ``build/b/bench_top``.
+
+11.2 Runs and figures
+---------------------
+
+Every run of both levels passes, 9 in the slice and 11 at the top, with logs
+in ``build/b/bench_slice/runs`` and ``build/b/bench_top/runs``. The cycles of
+every run equal those of sections 2 and 8.2. The figures are listed in the
+following table.
+
+======================= ======= ======== ============================
+Figure                  Value   Limit    Run
+======================= ======= ======== ============================
+refetch_rate_milli      2,000   ≥ 1,990  top, test=workload
+cpl_latency_cycles      12      ≤ 14     top, test=latency,seed=1
+log_rate_milli          1,000   ≥ 990    slice, test=workload
+replay_rate_milli       1,000   ≥ 990    slice, test=workload
+======================= ======= ======== ============================
+
+11.3 Coverage and mutants
+-------------------------
+
+The sign-off function checks of both levels (``signoff run ... --only
+lock,design,bench,coverage,mutants``) pass on revision b. The results are
+listed in the following table.
+
+=========== ============== =============== ========= ========= ===================================
+Level       Lines          Branches        All       Control   Run (``--out``)
+=========== ============== =============== ========= ========= ===================================
+txr_slice   100 % (255)    100 % (93)      30 of 30  20 of 20  ``/var/cache/bench-b/so_slice_b``
+txr_top     100 % (549)    98.9 % (180)    30 of 30  19 of 20  ``/var/cache/bench-b/so_top_b``
+=========== ============== =============== ========= ========= ===================================
+
+The two branches that the top leaves uncovered are the arms of the macro
+model in which a clock edge finds the port disabled
+(``models/fakeregfile_128x64.sv``, lines 21 and 28). The top counts the
+model as RTL, and in revision b each port's clock runs only in the cycles
+in which the port is enabled, so those arms are reached only with
+``scan_en`` high, which the testbench holds low. The slice takes the model
+from its macro entry and does not count it.
+
+The top's survivor is no. 93, the stuck side reset of slice 0's release
+register, which section 6.2 shows to be unobservable. The slice has no
+survivor. One mutant of the slice's draw falls on the new gates' nets
+(no. 7, ``read_enable[0]`` inverted at the ``ren_in`` pin of ``u_bank_0``)
+and is caught by test=release.
+
+11.4 Clock gate cases
+---------------------
+
+Each gate enable was also broken on purpose in a copy of revision b's RTL,
+with one patch for each gate kept as ``tests/cases/txr_b.*.patch``. ``make
+bench-b-gate-cases`` builds the slice testbench on each copy and runs all
+nine runs of ``designs/txr_slice-b.json``. A broken case is caught when at
+least one run fails. The unchanged RTL (case ``base``) and two enables tied
+high must pass every run. The target fails on any broken case that is not
+caught and on any passing case that fails. The results are listed in the
+following table.
+
+========================== ========================================== =================
+Case                       Change                                     Result
+========================== ========================================== =================
+``base``                   revision b's RTL of ``build/b/rtl``        every run passed
+``read_gate_2_high``       enable of ``u_read_gate_2`` tied high      every run passed
+``write_gate_1_high``      enable of ``u_write_gate_1`` tied high     every run passed
+``read_gate_0_low``        enable of ``u_read_gate_0`` tied low       all nine failed
+``read_gate_1_inverted``   enable of ``u_read_gate_1`` inverted       all nine failed
+``read_gate_2_low``        enable of ``u_read_gate_2`` tied low       all nine failed
+``read_gate_3_inverted``   enable of ``u_read_gate_3`` inverted       all nine failed
+``write_gate_0_inverted``  enable of ``u_write_gate_0`` inverted      all nine failed
+``write_gate_1_low``       enable of ``u_write_gate_1`` tied low      all nine failed
+``write_gate_2_inverted``  enable of ``u_write_gate_2`` inverted      all nine failed
+``write_gate_3_low``       enable of ``u_write_gate_3`` tied low      all nine failed
+========================== ========================================== =================
+
+An inverted enable opens the gate only in cycles in which the port is
+disabled, so that port never reads or writes, as with an enable tied low.
+The first error of every failed run came from the comparison with the
+model on ``out_data``, which carried a token word of zeros, between cycle 16
+and cycle 21,472. The logs are in ``build/b/bench_slice/cases``.
+
+The case ``comment_only`` changes a comment only and is the bad input of
+the check. ``make bench-b-gate-cases B_GATE_CASES=comment_only`` reports it
+as not caught and fails.
+
+11.5 Enables stuck high
+-----------------------
+
+A gate enable stuck at 1 leaves the port's clock running in every cycle. The
+macro still reads and writes only when its own ``ren_in`` or ``wen_in`` is
+high, and holds its read data in between, so every output pin keeps its
+value in every cycle and only the macro's clock power rises. No functional
+testbench can catch such a mutant, and cases ``read_gate_2_high`` and
+``write_gate_1_high`` pass every run, as they must.
+
+The sign-off command replaces a mutant that a proof shows to change no
+output, which covers a power-saving enable whose extra clock edges load
+nothing. A mutant that the proof leaves undecided is set aside, not counted
+as proved, when all that it changes is a RAM's pins while idle, but only
+for macros with the pin names of a kit's RAM. Otherwise it stays a survivor
+and counts against the bars of section 5. Neither default draw of revision
+b holds an enable stuck high, so which of these applies to
+``fakeregfile_128x64`` was not seen. Such a survivor would be listed as
+unobservable for the reason given above.
+
+11.6 What was not run
+---------------------
+
+Revision b was not simulated at gate level, and its mutant draws used the
+default seed only. The bench self-tests and the assertion runs of
+``mk/assertions.mk`` were not repeated on revision b. The benches ran in
+Verilator only, as the sign-off command runs them. The protocol models of
+the Blencathra-TXR Protocol Check do not model the clock gates.
+
+12 Scan shift
+=============
+
+``make scan-shift`` checks the scan chains of both levels in the netlist
+written from each level's latest layout database. It traces every chain
+from ``scan_in`` to ``scan_out`` through buffers, inverters and the slices,
+compares it with the stitch report and the expected route, and simulates
+the level in shift mode from an unknown state with the kit's cell models.
+The testbench in ``tests/scan_shift`` shifts leading zeros, a walking one
+and alternating bits through every chain and checks the length and
+inversion seen at ``scan_out``.
+
+The check also reads the chain list of each level (Blencathra-TXR
+Integration Notes, section 9.1). By default the list is written from the
+routed netlist ``6_final.v`` into the check's build folder, or from the
+netlist of the latest database before routing. ``SLICE_CHAIN_LIST`` and
+``TOP_CHAIN_LIST`` select another list, such as the hand-off's. The list's
+counts, its inversion at ``scan_out`` and its flop names must agree with
+the traced netlist, and the testbench then expects the length and
+inversion that the list gives. A wrapper of the testbench compares, after
+every shift, the output of each listed flop with a reference shift register
+fed from ``scan_in``, with the list's inversion and the flop's QN output
+taken into account. Positions that the pattern has not reached yet still
+hold unknown values and are left out. A flop listed at the wrong position
+or with the wrong inversion therefore fails its chain at the first shift
+that reaches it. The top's check takes the flops inside the slices from the
+slice's list.
+
+The runs on the layouts of run release-1.3 (commit 672c243) are listed in
+the following table. Their build folders are under ``/var/cache/chain-lists``.
+
+============================== ==================== =============================================== ======
+Target                         Layouts              Result                                          Time
+============================== ==================== =============================================== ======
+``make scan-shift-slice``      base                 PASS, 4 of 4 chains, 4,718 flops checked        6.8 s
+``make scan-shift-top``        base                 PASS, 8 of 8 chains, 41,656 flops checked       32.6 s
+``make scan-shift``            base, with the       PASS at both levels                             31.3 s
+                               hand-off lists
+``make scan-shift``            ECO slice, ECO and   PASS at both levels                             50.2 s
+                               metal top
+``make scan-shift-list-fail``  base                 check FAIL on chain 1 alone, first at shift 600 5.2 s
+                                                    and position 600, as required
+``make scan-shift-fail``       base                 check FAIL on chain 2, as required              5.5 s
+============================== ==================== =============================================== ======
+
+The bad input of ``make scan-shift-list-fail`` is
+``tests/cases/txr_slice.swapped.chains.txt``, the base slice's list of that
+run with the flops at positions 600 and 601 of chain 1 swapped. Its counts
+and inversions still agree with the netlist, so only the compare of the
+flops can find it. The case fits a slice stitched in the order of release
+1.3. The list written from the placed slice of the same run is identical
+to the routed one apart from its ``source`` line, so the case also serves a
+build through placement. The compare of the flops takes the top's
+simulation from 7.5 s to 30.4 s.
+
+``make handoff`` itself was not run. Its writer was called for the four
+1.0 GHz revisions of run release-1.3, which has no routed grade top, so no
+grade top list was written.
