@@ -27,7 +27,7 @@ REVISION_B_TARGETS := synth-slice place-slice cts-slice grt-slice route-slice gd
                       signoff-slice signoff-top own-checks \
                       check-flow-slice check-flow-top check-floorplan early-slice early-top \
                       equiv-slice equiv-top equiv-top-routed flat-timing ir-sum scan-shift \
-                      check-reset-netlist check-slvt hold-classes loop-paths views-top timer-spread eco-slice
+                      check-reset-netlist check-slvt hold-classes hold-classes-slice loop-paths views-top timer-spread eco-slice
 
 .PHONY: $(addsuffix -b,$(REVISION_B_TARGETS)) signoff-b
 
@@ -60,3 +60,15 @@ bank-paths:
 	  BANK_SDC=$(CURDIR)/constraints/txr_slice.func.sdc BANK_REPORT=$(SLICE_REPORTS)/bank_paths_$(BANK_STAGE).txt \
 	  RUN_LOG_NAME_STEM=bank_paths_$(BANK_STAGE))
 	cat $(SLICE_REPORTS)/bank_paths_$(BANK_STAGE).txt
+
+# ----------------------------------------------------------------------------
+# Picture of revision b's routed slice
+# ----------------------------------------------------------------------------
+.PHONY: picture-slice-b
+picture-slice-b: b-sources
+	mkdir -p build/b/pictures doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(B_SLICE_RESULTS)/6_final.def \
+	  PICTURE_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef PICTURE_AREA= \
+	  PICTURE_FILE=build/b/pictures/txr_slice-b.png \
+	  openroad -gui -exit flow/spare_picture.tcl > build/b/pictures/slice.log 2>&1
+	cp build/b/pictures/txr_slice-b.png doc/images/
