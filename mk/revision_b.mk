@@ -27,7 +27,7 @@ REVISION_B_TARGETS := synth-slice place-slice cts-slice grt-slice route-slice gd
                       signoff-slice signoff-top own-checks \
                       check-flow-slice check-flow-top check-floorplan early-slice early-top \
                       equiv-slice equiv-top equiv-top-routed flat-timing ir-sum scan-shift \
-                      check-reset-netlist check-slvt hold-classes hold-classes-slice loop-paths views-top timer-spread eco-slice
+                      check-reset-netlist check-slvt hold-classes hold-classes-slice loop-paths views-top timer-spread eco-slice chain-lengths
 
 .PHONY: $(addsuffix -b,$(REVISION_B_TARGETS)) signoff-b
 
@@ -72,3 +72,17 @@ picture-slice-b: b-sources
 	  PICTURE_FILE=build/b/pictures/txr_slice-b.png \
 	  openroad -gui -exit flow/spare_picture.tcl > build/b/pictures/slice.log 2>&1
 	cp build/b/pictures/txr_slice-b.png doc/images/
+
+# ----------------------------------------------------------------------------
+# Routed length of each scan chain
+# ----------------------------------------------------------------------------
+# Of the routed levels of the current build (base, or b with REVISION=b),
+# into each level's reports folder
+.PHONY: chain-lengths
+chain-lengths:
+	for level in txr_slice txr_top; do \
+	  CHAIN_DATABASE=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
+	  CHAIN_REPORT=$(FLOW_BUILD)/$$level/reports/asap7/$$level/base/chain_lengths.txt \
+	    $(LAYOUT_EXE) -exit -no_splash scripts/chain_lengths.tcl > /dev/null || exit 1; \
+	  echo "$$level:"; cat $(FLOW_BUILD)/$$level/reports/asap7/$$level/base/chain_lengths.txt; \
+	done

@@ -202,6 +202,39 @@ grew from 35 to 197 because the macro pins are clocked after the registers
 inputs, whose chains now start at the latest leaf rather than at the flop
 nearest the port.
 
+5.1 Routed length of each chain
+-------------------------------
+
+``make chain-lengths`` and ``make chain-lengths-b`` (``scripts/chain_lengths.tcl``)
+sum, for each chain, the routed wire of the nets that serve only the chain,
+and the driver-to-pin distance of each link on a net that also drives
+functional loads, whose route cannot be split. A top chain is counted up to
+its slice's scan input. The lengths of release 1.2 (release 1.3's layouts)
+and of run b-3 are given in the following table, in um.
+
+===== ============ ============ ============= ============= ============= =============
+Chain Slice 1.2    Slice b      Slice change  Top 1.2       Top b         Top change
+===== ============ ============ ============= ============= ============= =============
+0     3,327.6      3,434.2      +3%           1,449.0       3,406.5       +135%
+1     6,111.7      2,861.9      −53%          2,152.8       3,571.2       +66%
+2     3,486.1      2,963.3      −15%          4,980.4       3,472.9       −30%
+3     2,796.1      3,128.8      +12%          1,543.7       2,475.0       +60%
+4     \-           \-           \-            1,705.6       2,870.7       +68%
+5     \-           \-           \-            3,214.0       3,281.8       +2%
+6     \-           \-           \-            2,579.4       3,237.9       +26%
+7     \-           \-           \-            2,220.8       2,453.1       +10%
+All   15,721.5     12,388.2     −21%          19,845.7      24,769.0      +25%
+===== ============ ============ ============= ============= ============= =============
+
+The slice's chains are shorter, because its leaves hold neighbouring flops.
+The top's chains are a quarter longer, because its leaves are spread along
+the spine and a chain now visits them by arrival. Every scan link is also a
+load on a functional output, and the top's setup slack of +111.9 ps carries
+it. A chain's flops are those of the stitch after global placement, which
+places revision ``b``'s slice differently from the base, so the slice's
+chains hold 1,173, 1,193, 1,179 and 1,173 flops in place of 1,174, 1,184,
+1,187 and 1,173, and the top's own flops per chain move by up to 15.
+
 6 The re-stitch that broke the top
 ==================================
 
