@@ -90,3 +90,13 @@ b-1,2026-12-23,txr_top-b,sign-off --only,68.6,0.0,10.3,,,2963.6,a82a683,"chains 
 b-2,2026-12-23,txr_slice-b,sign-off --only,48.2,0.0,11.4,,,3944.3,5928b13,"re-stitch keeps the last flop, slice setup margin 4; 22.89 mW"
 b-2,2026-12-23,txr_top-b,sign-off --only,103.9,0.0,10.1,,,2997.7,5928b13,"equiv and rtl pass"
 b-3,2026-12-23,txr_top-b,sign-off --only,111.9,0.0,9.8,,,2998.4,5928b13,"top setup margin 16 from the measured spread; flat +48.1/+8.3 ps, skew 87.5 ps"
+release-1.4,2026-12-23,txr_slice,sign-off,66.8,0.0,8.4,,0,3974.5,5928b13,"make signoff from a clean checkout (--record): SIGNOFF PASS, 28 checks; figures of release 1.3"
+release-1.4,2026-12-23,txr_top,sign-off,142.6,0.0,10.7,,0,3097.0,5928b13,"--record: SIGNOFF PASS, 29 checks"
+release-1.4,2026-12-23,txr_slice-eco,sign-off,66.8,0.0,8.4,,0,3974.5,5928b13,"--record: SIGNOFF PASS, 29 checks"
+release-1.4,2026-12-23,txr_top-eco,sign-off,142.6,0.0,10.7,,0,3097.0,5928b13,"--record: SIGNOFF PASS, 30 checks"
+release-1.4,2026-12-23,txr_top-metal,sign-off,142.6,0.0,10.7,,0,3097.0,5928b13,"--record: SIGNOFF PASS, 30 checks"
+release-1.4,2026-12-23,txr_top-eco-metal,sign-off,142.6,0.0,10.7,,0,3097.0,5928b13,"--record: SIGNOFF PASS, 30 checks"
+release-1.4,2026-12-23,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,5928b13,"--record: SIGNOFF PASS, 28 checks"
+release-1.4,2026-12-23,txr_top_g11,sign-off,80.3,0.0,8.7,,0,3078.5,5928b13,"--record: SIGNOFF OPEN on the equiv tool row (15 csr_clk spare flops undecided), 28 passed"
+release-1.4,2026-12-23,txr_slice-b,sign-off,48.2,0.0,11.4,,0,3944.3,5928b13,"--record: SIGNOFF PASS, 28 checks; --release: SIGNOFF PASS, 29 checks; 22.89 mW"
+release-1.4,2026-12-23,txr_top-b,sign-off,111.9,0.0,9.8,,0,2998.4,5928b13,"--record: SIGNOFF PASS, 29 checks; 188.2 mW; own checks pass at d774eca"

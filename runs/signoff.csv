@@ -13,6 +13,20 @@ txr_slice,setup_slack_ns,0.066833
 txr_slice,synth_cells,24041
 txr_slice,timed_endpoints,20366
 txr_slice,wire_length_um,186612
+txr_slice-b,bench_log_rate_milli,1000
+txr_slice-b,bench_replay_rate_milli,1000
+txr_slice-b,cell_area_um2,3944.3
+txr_slice-b,core_area_um2,8298.62
+txr_slice-b,die_area_um2,8698.34
+txr_slice-b,excepted_endpoints,0
+txr_slice-b,exceptions,2
+txr_slice-b,hold_slack_ns,0.011403
+txr_slice-b,period_ns,1
+txr_slice-b,power_mw,22.8851
+txr_slice-b,setup_slack_ns,0.048184
+txr_slice-b,synth_cells,23781
+txr_slice-b,timed_endpoints,20382
+txr_slice-b,wire_length_um,183121
 txr_slice-eco,bench_hold_per_1000,270
 txr_slice-eco,bench_log_rate_milli,1000
 txr_slice-eco,bench_replay_rate_milli,1000
@@ -61,6 +75,24 @@ txr_top,setup_slack_ns,0.142641
 txr_top,synth_cells,11275
 txr_top,timed_endpoints,17231
 txr_top,wire_length_um,198514
+txr_top-b,bench_busy_end_ns,5106
+txr_top-b,bench_busy_start_ns,4106
+txr_top-b,bench_cpl_latency_cycles,12
+txr_top-b,bench_cycles,6525
+txr_top-b,bench_refetch_rate_milli,2000
+txr_top-b,cell_area_um2,2998.38
+txr_top-b,core_area_um2,90871
+txr_top-b,die_area_um2,92280.9
+txr_top-b,excepted_endpoints,24
+txr_top-b,exceptions,10
+txr_top-b,hold_slack_ns,0.009784
+txr_top-b,max_delays_ns,1
+txr_top-b,period_ns,1
+txr_top-b,power_mw,188.215
+txr_top-b,setup_slack_ns,0.111855
+txr_top-b,synth_cells,11103
+txr_top-b,timed_endpoints,17243
+txr_top-b,wire_length_um,209111
 txr_top-eco,bench_busy_end_ns,5106
 txr_top-eco,bench_busy_start_ns,4106
 txr_top-eco,bench_cpl_latency_cycles,12

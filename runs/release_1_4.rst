@@ -1,0 +1,103 @@
+====================================
+Run release-1.4: Ten Configurations
+====================================
+
+1 Sign-off of every configuration
+=================================
+
+``make signoff SIGNOFF_CORES=14 FLOW_CORES=8`` ran in a clean clone of
+commit 5928b13 (``/work/rel14``), with ``build`` linked to an empty folder
+and an empty environment apart from ``HOME`` and ``PATH``. It laid out and
+signed off the six configurations at 1.0 GHz, the grade's two and revision
+``b``'s two, one whole sign-off run at a time with ``--record``, and ran
+the own checks of every revision and of the grade. It took 138 minutes
+(8,283 s). The verdict lines were the following.
+
+::
+
+  SIGNOFF PASS txr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS txr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS txr_slice-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS txr_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS txr_top-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS txr_top-eco-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS txr_slice_g11: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN txr_top_g11 (not signed off): 28 passed; open: equiv; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS txr_slice-b: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS txr_top-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  make signoff: failed: own-checks-b
+
+Every own check of the four 1.0 GHz revisions and of the grade passed. Of
+revision ``b``'s own checks, flat timing failed and the rest passed.
+
+::
+
+  flat skew core_clk slow: 102.4 ps (latency 455.3 to 557.7 ps), limit 100 ps, FAIL
+  flat insertion core_clk slow: 41572 registers (37776 in slices), worst 557.7 ps at
+    g_slice[1].u_slice/u_ring_memory.u_bank_0/rclk, limit 600 ps, PASS
+
+The check counted the ring macros' clock pins as register sinks, because
+the macros' view carries no macro attribute. Revision ``b`` clocks them
+about 100 ps after the register mean on purpose (runs/revision_b.rst,
+section 3.2). Commit b81d07e also knows the macros by cell name, and left
+release 1.2's flat figures as they were. The checkout was then brought to
+commit d774eca, whose commits after 5928b13 change no input of a layout
+stage (``git diff 5928b13 d774eca`` touches no file under ``flow/`` but
+the report script ``flow/bank_gate_paths.tcl``, and none under
+``constraints/``, ``rtl/`` or ``eco/``), and ``make own-checks-b`` ran again
+on the same build in 3 minutes. Every check passed.
+
+::
+
+  flat func setup slow: WNS 48.1 ps, TNS 0.0 ps, PASS
+  flat func hold fast: WNS 8.3 ps, TNS 0.0 ps, PASS
+  flat shift hold slow: WNS 4.4 ps, TNS 0.0 ps, PASS
+  flat shift hold fast: WNS 9.8 ps, TNS 0.0 ps, PASS
+  flat insertion core_clk slow: 41540 registers (37744 in slices), worst 542.8 ps, limit 600 ps, PASS
+  flat skew core_clk slow: 87.5 ps (latency 455.3 to 542.8 ps), limit 100 ps, PASS
+  flat insertion csr_clk slow: 121 registers, worst 511.1 ps, limit 700 ps, PASS
+  ir_sum: PASS, 0.26% + 0.94% = 1.21% (limit 3.0%)
+  scan_shift txr_slice: PASS, 4 of 4 chains shift (lengths 1173/1193/1179/1173), 4718 flops checked against the list
+  scan_shift txr_top: PASS, 8 of 8 chains shift (lengths 5203/5206/5212/5203/5204/5218/5210/5203), 41659 flops checked against the list
+  check_slvt txr_slice-b/layout/final.v: PASS, 413 of 26222 standard cells SLVT (1.6%, limit 32%)
+  check_slvt txr_top-b/layout/final.v: PASS, 1042 of 19475 standard cells SLVT (5.4%, limit 32%)
+  own check check-reset-netlist: PASS
+  own check check-floorplan: PASS
+  own check equiv-top-routed: PASS
+
+The grade's top is open on its ``tool:`` row, as in release 1.3: sign-off
+leaves the same 15 ``csr_clk`` spare flops undecided, and the own proof of
+the routed grade top decides them. Revision ``b``'s top was decided whole
+by sign-off's equiv, so it needs no row.
+
+2 Revision b against release 1.2
+================================
+
+The figures of revision ``b`` in this run are those of the main build's runs
+b-2 and b-3, file for file the same layouts. They are set against release
+1.2 (this run's base revision, equal to release 1.2) in the following
+table.
+
+==================================== ============= ============= =================================
+Figure                               Release 1.2   Revision b    Class of the change
+==================================== ============= ============= =================================
+Slice power, workload at TT          39.11 mW      22.89 mW      macro clock pins 21.52 -> 5.36 mW
+Top power, same workload             317.96 mW     188.21 mW     eight slices; own logic 5.05 ->
+                                                                 5.13 mW
+Slice cell area                      3,974.5 um2   3,944.3 um2   scan-link buffers -24 um2, gates
+                                                                 and bank buffers, macro pin hold
+Top cell area                        3,097.0 um2   2,998.4 um2   scan-link buffers -133 um2
+Slice hold buffers, all classes      530           369           scan 407 -> 102, macros 35 -> 197
+Top hold buffers, all classes        2,253         616           scan 1,829 -> 175, ports 0 -> 71
+SLVT share, slice and top            1.4%, 5.2%    1.6%, 5.4%    repair with smaller margins
+Synthesized cells, slice and top     24,041,       23,781,       eight gates; the metal function
+                                     11,275        11,103
+Setup at SS, slice and top           +66.8,        +48.2,        margins 10 and 80 -> 4 and 16 ps
+                                     +142.6 ps     +111.9 ps
+Hold at FF, slice and top            +8.4, +10.7   +11.4, +9.8   margins unchanged
+Static drop, slice and top           0.33%, 1.61%  0.26%, 0.94%  lower power
+==================================== ============= ============= =================================
+
+The top's own logic draws clock tree 1.55 mW (1.62), registers 2.43 mW
+(2.43) and other logic 1.15 mW (0.99), the last for the credit error
+logic of the metal function.
