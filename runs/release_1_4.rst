@@ -70,7 +70,57 @@ leaves the same 15 ``csr_clk`` spare flops undecided, and the own proof of
 the routed grade top decides them. Revision ``b``'s top was decided whole
 by sign-off's equiv, so it needs no row.
 
-2 Revision b against release 1.2
+2 Byte identity
+===============
+
+The layout files of the six 1.0 GHz configurations and of the grade were
+compared with the clean build of release 1.3 (commit 672c243,
+``/var/cache/txr-rel13``), whose 1.0 GHz files equal release 1.2's: the
+``6_final`` DEF, GDS, netlist, SPEF, constraints and database of the
+slice's base and ECO variants and of the top's base, ECO, metal and
+ECO-and-metal variants, and the LEF and three Liberty views of the slice
+and of the top of every revision, 60 files at 1.0 GHz and the 20 of the
+grade's two levels. All 80 were equal byte for byte
+(``cmp`` of each path in both build folders). Adding revision ``b``
+therefore changed no layout, netlist or view of the earlier releases. Of
+the hand-off folders of the five earlier revisions, 150 files, only the
+six sign-off SPEF files of each differ, in their ``*DATE`` line alone.
+
+3 Release bars
+==============
+
+``make release-bars SIGNOFF_CORES=12`` then ran in the same checkout,
+revision ``b``'s two configurations first, each into a folder of its own
+under ``build/signoff-release``.
+
+::
+
+  SIGNOFF PASS txr_slice-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS txr_top-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS txr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The bars of the other seven configurations were still running when this
+record was written. In release 1.3 they passed on the same layout files,
+except the grade's top, which fails on its open item.
+
+4 Hand-off and CI
+=================
+
+``make handoff`` in the same checkout wrote the six revisions, revision
+``b`` with its views, its self-contained SDC of each mode and corner and
+its chain lists (``build/handoff/b``). ``make check-handoff-sdc`` passed
+72 of 72 files, revision ``b``'s 12 among them, with a largest difference
+of 0.002 ps, and ``make check-handoff-sdc-fail`` failed on each of its bad
+inputs as it must, among them revision ``b``'s top SDC without the miss
+inputs' setup budget. The three steps took 33 minutes beside the bars.
+
+CI (``.ci/run``) passed all 30 steps on commit 5ec75a9 from a clean clone
+with an empty home folder, in 22.5 minutes while the release run used 14
+cores. Revision ``b``'s steps are its sources, the sign-off function groups
+of both its levels, its slice through placement with the flow and
+floorplan checks, and the early checks of both its levels.
+
+5 Revision b against release 1.2
 ================================
 
 The figures of revision ``b`` in this run are those of the main build's runs
