@@ -65,6 +65,27 @@ on the same build in 3 minutes. Every check passed.
   own check check-floorplan: PASS
   own check equiv-top-routed: PASS
 
+The main lines of revision ``b``'s two recorded runs were the following.
+
+::
+
+  txr_slice-b slack setup/func/SS: 0.048184 ns (at least 0), u_log_fifo.read_pointer_q[1]$_SDFFE_PP0P_/QN to u_ring_memory.u_bank_3/wmask_in[0]
+  txr_slice-b slack hold/func/FF: 0.011403 ns (at least 0), spare_table_1_flop0/QN to u_queue_table.count_q[24][1]$_SDFFE_PP0P_/SI
+  txr_slice-b electrical slew/func/SS: 0 pins over; worst rebuffer1281/Y 0.2604 ns (at most 0.32)
+  txr_slice-b ir drop/VDD: 0.26171 % (at most 0.5), 1.83 mV at clkbuf_4_0__f_clk (32.454, 73.71)
+  txr_slice-b ir drop/VSS: 0.25443 % (at most 0.5), 1.78 mV at clkbuf_leaf_100_clk (32.562, 73.98)
+  txr_slice-b power total: 22.89 mW on the run test=workload, mode func, corner TT
+  txr_top-b slack setup/func/SS: 0.11185 ns (at least 0), miss_valid to u_counters.u_miss_counter.count_q[13]$_DFFE_PP_/D
+  txr_top-b slack hold/func/FF: 0.009784 ns (at least 0), spare_axil_4_flop0/QN to spare_axil_5_flop0/SI
+  txr_top-b electrical slew/func/SS: 0 pins over; worst u_spine.g_side[0].b_fill_tag_q[6]$_DFF_P_/SE 0.1801 ns (at most 0.32)
+  txr_top-b ir drop/VDD: 0.94371 % (at most 2.5), 6.61 mV at g_slice[0].u_slice (56.238, 156.687)
+  txr_top-b ir drop/VSS: 0.92271 % (at most 2.5), 6.46 mV at g_slice[6].u_slice (281.07, 48.897)
+  txr_top-b power total: 188.2 mW on the run test=workload, mode func, corner TT
+
+The slice's worst setup path is the log stage's write into a ring macro's
+mask, whose capture clock now comes after the gate and bank buffer. The
+worst hold of both levels is a scan link at the repair's margin.
+
 The grade's top is open on its ``tool:`` row, as in release 1.3: sign-off
 leaves the same 15 ``csr_clk`` spare flops undecided, and the own proof of
 the routed grade top decides them. Revision ``b``'s top was decided whole
