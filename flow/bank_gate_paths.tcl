@@ -19,19 +19,10 @@ if {[info exists ::env(BANK_SPEF)]} {
 set ::clock_tree_built 1
 read_sdc $::env(BANK_SDC)
 
-proc worst_slack {pins delay corner} {
+# Worst slack of the paths to or from PINS (DIRECTION -to or -from)
+proc worst_slack {direction pins delay corner} {
   set slack ""
-  foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    set value [get_property $path slack]
-    if {$slack eq "" || $value < $slack} { set slack $value }
-  }
-  return $slack
-}
-
-proc worst_from {pins delay corner} {
-  set slack ""
-  foreach path [find_timing_paths -from $pins -path_delay $delay -corner $corner \
+  foreach path [find_timing_paths $direction $pins -path_delay $delay -corner $corner \
                   -group_path_count 1000 -endpoint_path_count 1] {
     set value [get_property $path slack]
     if {$slack eq "" || $value < $slack} { set slack $value }
@@ -63,14 +54,14 @@ foreach bank [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fak
     if {$gate eq ""} { error "bank paths: no $port gate of $bank" }
     lassign [arrival $gate/CLK slow] gate_early gate_late
     lassign [arrival $bank/$clock_pin slow] pin_early pin_late
-    set enable [worst_slack [get_pins $gate/ENA] max slow]
-    set enable_pin [worst_slack [get_pins $bank/$enable_pin] max slow]
+    set enable [worst_slack -to [get_pins $gate/ENA] max slow]
+    set enable_pin [worst_slack -to [get_pins $bank/$enable_pin] max slow]
     if {$port eq "read"} {
-      set data [worst_from [get_pins $bank/rdata_out*] max slow]
-      set hold [worst_slack [get_pins "$bank/raddr_in* $bank/ren_in"] min fast]
+      set data [worst_slack -from [get_pins $bank/rdata_out*] max slow]
+      set hold [worst_slack -to [get_pins "$bank/raddr_in* $bank/ren_in"] min fast]
     } else {
       set data "-"
-      set hold [worst_slack [get_pins "$bank/waddr_in* $bank/wdata_in* $bank/wmask_in* $bank/wen_in"] min fast]
+      set hold [worst_slack -to [get_pins "$bank/waddr_in* $bank/wdata_in* $bank/wmask_in* $bank/wen_in"] min fast]
     }
     puts $report [format "%-8s %-5s %10.1f %10.1f %10.1f %10.1f %10.1f %10s %10.1f" \
       u_bank_$index $port $gate_late $pin_late [expr {$pin_late - $gate_late}] $enable $enable_pin \
