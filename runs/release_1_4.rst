@@ -119,8 +119,12 @@ under ``build/signoff-release``.
   SIGNOFF PASS txr_slice-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS txr_top-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   SIGNOFF PASS txr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS txr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS txr_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS txr_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The bars of the other seven configurations were still running when this
+The bars of the other four configurations (txr_top-metal,
+txr_top-eco-metal, txr_slice_g11, txr_top_g11) were still running when this
 record was written. In release 1.3 they passed on the same layout files,
 except the grade's top, which fails on its open item.
 
