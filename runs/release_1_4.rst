@@ -124,9 +124,48 @@ under ``build/signoff-release``.
   SIGNOFF PASS txr_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The bars of the other four configurations (txr_top-metal,
-txr_top-eco-metal, txr_slice_g11, txr_top_g11) were still running when this
-record was written. In release 1.3 they passed on the same layout files,
-except the grade's top, which fails on its open item.
+txr_top-eco-metal, txr_slice_g11, txr_top_g11) were still running when the
+machine of that run was shut down, and its build folder was lost with it.
+The first attempt at txr_slice_g11 had stopped on a full disk, printing no
+verdict. They were therefore run again on 2026-12-23 in the main checkout
+at commit d20c2ae, whose changes since d774eca touch records and the bank
+path report only, with ``build`` linked to an empty folder. The layouts
+were built again (``make gds-slice gds-top``, the ECO and metal targets
+and ``make gds-top-g11``), and the seven top files whose sha256 release 1.2
+lists (runs/release_1_2.rst, section 2: the base top's DEF, netlist and
+GDS, the ECO top's GDS, the metal top's DEF, netlist and GDS and the ECO
+and metal top's GDS) came out with the same digests. ``make signoff-slice
+signoff-slice-eco signoff-slice-g11 SIGNOFF_CORES=10`` then gave the
+three slice runs that the tops' ``levels`` check reads (SIGNOFF PASS with
+28, 29 and 28 checks), and ``runs/signoff.csv`` came out unchanged. The
+release bars of the four configurations followed, one at a time at 12
+cores, in 29 minutes (the three slice runs before them took 13).
+
+::
+
+  SIGNOFF PASS txr_top-metal: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS txr_top-eco-metal: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS txr_slice_g11: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL txr_top_g11 (not signed off): 29 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, faults
+  make release-bars: failed: txr_top_g11
+
+Nine of the ten configurations pass the release bars. The grade's top
+fails them on its open ``tool:`` row alone, since the bars allow nothing
+open, as in release 1.3:
+
+::
+
+  ERROR equiv        5 of 6 items passed, 28 s
+        error registers: 15 of 3910 registers' next states are undecided:
+        spare_axil_0_flop0, spare_axil_0_flop1, spare_axil_1_flop0,
+        spare_axil_2_flop0, spare_axil_3_flop0 and 10 more
+
+The row was tried again first with the installed sign-off command, version
+1.6d, alone (``signoff run signoff/txr_top_g11.toml --only equiv --out
+build/so-equiv-g11``) on the same layout: the same 15 flops were undecided,
+and the tool's ABC run (``&fraig -x -C 1000; &sat -a -z -C 1000``) was
+given no other point and proved every miter output it built. The row
+therefore stays, and the own proof of the routed grade top stands in.
 
 4 Hand-off and CI
 =================
@@ -141,7 +180,9 @@ inputs' setup budget. The three steps took 33 minutes beside the bars.
 
 CI (``.ci/run``) passed all 30 steps on commit 5ec75a9 from a clean clone
 with an empty home folder, in 22.5 minutes while the release run used 14
-cores. Revision ``b``'s steps are its sources, the sign-off function groups
+cores. On commit d20c2ae, from a clean clone with an empty home folder, it
+passed all 30 steps in 9.0 minutes (538 s) while the slice sign-off runs
+above used 10 cores beside it. Revision ``b``'s steps are its sources, the sign-off function groups
 of both its levels, its slice through placement with the flow and
 floorplan checks, and the early checks of both its levels.
 
