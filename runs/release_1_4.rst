@@ -217,3 +217,54 @@ Static drop, slice and top           0.33%, 1.61%  0.26%, 0.94%  lower power
 The top's own logic draws clock tree 1.55 mW (1.62), registers 2.43 mW
 (2.43) and other logic 1.15 mW (0.99), the last for the credit error
 logic of the metal function.
+
+6 Second release run, in one checkout
+=====================================
+
+Since the first run's build folder was lost before its last four release
+bars had been recorded, the whole release was run again in one checkout on
+2026-12-23: a clean clone of commit f487d1b (``/work/rel14b``), whose
+changes since 5928b13 touch no input of a layout stage (they add the flat
+check's macro filter of commit b81d07e, the hand-off's ``b`` targets, the
+chain length and bank path reports and records), with ``build``
+linked to an empty folder and an empty home folder. Three steps ran one
+after the other in one script.
+
+``make signoff SIGNOFF_CORES=14 FLOW_CORES=8`` laid out and signed off all
+ten configurations with ``--record`` and ran the own checks of every
+revision and of the grade in 6,057 s (101 minutes), and ended with
+``make signoff: every step passed``. Its ten verdict lines equal those of
+section 1 (the grade's top OPEN on its ``tool:`` row), every own check
+passed, revision ``b``'s among them with the figures of section 1 (flat
++48.1/+8.3 ps, skew 87.5 ps, summed drop 1.21%, all twelve chains against
+their lists), and ``runs/signoff.csv`` came out unchanged.
+
+``make release-bars SIGNOFF_CORES=14`` then took 3,861 s (64 minutes):
+
+::
+
+  SIGNOFF PASS txr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS txr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS txr_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS txr_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS txr_top-metal: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS txr_top-eco-metal: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS txr_slice_g11: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL txr_top_g11 (not signed off): 29 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS txr_slice-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS txr_top-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  make release-bars: failed: txr_top_g11
+
+``make handoff``, ``make check-handoff-sdc`` and ``make
+check-handoff-sdc-fail`` took 812 s: 72 of 72 hand-off SDC files passed,
+and the fail target failed on each of its seven bad inputs, revision
+``b``'s among them.
+
+The 54 result files and views that both builds of this session hold (the
+``6_final`` files of the slice's base and ECO variants, of the top's four
+1.0 GHz variants and of the grade's two levels, with the slice views) are
+equal byte for byte (``cmp``), and the four top files of release 1.2's
+digest table that were checked (the base top's DEF and GDS, the metal and
+ECO-and-metal tops' GDS) carry the same sha256. This run thus gives every
+verdict of the release from one checkout: nine configurations pass the
+release bars, and the grade's top fails them on its ``tool:`` row alone.

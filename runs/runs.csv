@@ -104,3 +104,13 @@ release-1.4-bars,2026-12-23,txr_top-metal,sign-off,142.6,0.0,10.7,,0,3097.0,d20c
 release-1.4-bars,2026-12-23,txr_top-eco-metal,sign-off,142.6,0.0,10.7,,0,3097.0,d20c2ae,"--release: SIGNOFF PASS, 31 checks"
 release-1.4-bars,2026-12-23,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,d20c2ae,"--release: SIGNOFF PASS, 29 checks"
 release-1.4-bars,2026-12-23,txr_top_g11,sign-off,80.3,0.0,8.7,,0,3078.5,d20c2ae,"--release: SIGNOFF FAIL on the equiv tool row alone (15 csr_clk spare flops undecided with signoff 1.6d), 29 passed"
+release-1.4-2,2026-12-23,txr_slice,sign-off,66.8,0.0,8.4,,0,3974.5,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 28 checks; --release SIGNOFF PASS, 29 checks; figures unchanged"
+release-1.4-2,2026-12-23,txr_top,sign-off,142.6,0.0,10.7,,0,3097.0,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 29 checks; --release SIGNOFF PASS, 30 checks; figures unchanged"
+release-1.4-2,2026-12-23,txr_slice-eco,sign-off,66.8,0.0,8.4,,0,3974.5,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 29 checks; --release SIGNOFF PASS, 30 checks; figures unchanged"
+release-1.4-2,2026-12-23,txr_top-eco,sign-off,142.6,0.0,10.7,,0,3097.0,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 30 checks; --release SIGNOFF PASS, 31 checks; figures unchanged"
+release-1.4-2,2026-12-23,txr_top-metal,sign-off,142.6,0.0,10.7,,0,3097.0,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 30 checks; --release SIGNOFF PASS, 31 checks; figures unchanged"
+release-1.4-2,2026-12-23,txr_top-eco-metal,sign-off,142.6,0.0,10.7,,0,3097.0,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 30 checks; --release SIGNOFF PASS, 31 checks; figures unchanged"
+release-1.4-2,2026-12-23,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 28 checks; --release SIGNOFF PASS, 29 checks; figures unchanged"
+release-1.4-2,2026-12-23,txr_top_g11,sign-off,80.3,0.0,8.7,,0,3078.5,f487d1b,"clean checkout, make signoff then make release-bars: --record OPEN on the equiv tool row (28 passed), --release FAIL on it alone (29 passed)"
+release-1.4-2,2026-12-23,txr_slice-b,sign-off,48.2,0.0,11.4,,0,3944.3,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 28 checks; --release SIGNOFF PASS, 29 checks; figures unchanged"
+release-1.4-2,2026-12-23,txr_top-b,sign-off,111.9,0.0,9.8,,0,2998.4,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 29 checks; --release SIGNOFF PASS, 30 checks; figures unchanged"
