@@ -182,7 +182,8 @@ CI (``.ci/run``) passed all 30 steps on commit 5ec75a9 from a clean clone
 with an empty home folder, in 22.5 minutes while the release run used 14
 cores. On commit d20c2ae, from a clean clone with an empty home folder, it
 passed all 30 steps in 9.0 minutes (538 s) while the slice sign-off runs
-above used 10 cores beside it. Revision ``b``'s steps are its sources, the sign-off function groups
+above used 10 cores beside it, and on commit 96dcf67, in the same way on an
+idle machine, in 8.2 minutes (494 s). Revision ``b``'s steps are its sources, the sign-off function groups
 of both its levels, its slice through placement with the flow and
 floorplan checks, and the early checks of both its levels.
 
