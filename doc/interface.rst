@@ -158,8 +158,9 @@ reaches the slice, which recovers a queue whose completion was lost. It does
 not act on miss entries not yet written to a ring, so a queue that still waits
 after the release needs a second one.
 
-``INSPECT_STATE`` read at the ``csr_clk`` edge that ends core cycle c returns
-the state that the selected queue held in cycle c−1.
+``INSPECT_STATE`` shows the state of a queue that ``INSPECT_QUEUE`` named:
+which value of ``INSPECT_QUEUE`` a read follows, and from which cycle its
+state is taken, are given in the Blencathra-TXR Specification, section 6.
 
 5 Requests that meet
 ====================
@@ -194,6 +195,9 @@ counter clear and counted event in one cycle   the clear wins
 STATUS clear and event in one cycle            the event wins
 AXI4-Lite read and write at once               independent; a read of a register written at the
                                                same edge returns the old value
+read of ``INSPECT_STATE`` beside a write of    the state of the queue named before the write or
+``INSPECT_QUEUE``                              of the one that it names, by the read's edge
+                                               (Specification, section 6), never another queue
 ============================================== ==================================================
 
 6 Resets

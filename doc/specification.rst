@@ -484,12 +484,19 @@ held in cycle c. The counters change at the end of the cycle of their event:
 high, and ``UNMAPPED_COUNT`` and ``STATUS.unmapped`` at the end of the cycle in
 which the entry is dropped. A slice's ``overflow`` pin high in cycle t is held
 in a return register in cycle t+1 and sets ``STATUS.overflow`` at the end of
-t+1. ``INSPECT_STATE`` is the slice's ``inspect_state`` register of the slice
-that ``INSPECT_QUEUE`` selects, with no further register in the top, so a read
-at the edge that ends cycle c returns the state of cycle c−1. The local queue
-of ``INSPECT_QUEUE`` reaches the slice through a register beside its pins, so
-the queue shown in cycle c−1 is the one that ``INSPECT_QUEUE`` named in cycle
-c−2.
+t+1.
+
+A read of ``INSPECT_STATE`` at the edge that ends cycle c returns the
+``inspect_state`` register of one slice as it stood in cycle c−1, with no
+further register in the top, and that register shows the queue that
+``INSPECT_QUEUE`` held in cycle c−2. Both parts of the queue number follow
+that one value: its local queue reaches the slices through a ``core_clk``
+register beside each slice's pins, and its slice number selects the slice
+through a ``csr_clk`` register of the CSR block, which loads it at every
+edge. So a read whose data is loaded at the edge that writes
+``INSPECT_QUEUE``, or at the next ``csr_clk`` edge, returns the state of the
+queue named before the write, and a read loaded at a later edge the state of
+the queue that the write named; a read never shows another queue.
 
 CONTROL, the ``STATUS`` clear and RELEASE act exactly once, at the end of
 cycle c+1, for a write at the edge that ends cycle c. A command written at the edge that ends cycle c acts in the

@@ -615,6 +615,7 @@ package txr_model_pkg;
     bit [11:0]                  aw_addr, ar_addr;
     bit [31:0]                  w_data;
     bit [GLOBAL_QUEUE_BITS-1:0] inspect_queue;
+    bit [2:0]                   inspect_slice;
     bit [QUEUE_BITS-1:0]        inspect_spine;
 
     function new(int refetch_credits = REFETCH_CREDITS);
@@ -718,7 +719,7 @@ package txr_model_pkg;
         ADDR_UNMAPPED:      return unmapped_count;
         ADDR_INSPECT_QUEUE: return 32'(inspect_queue);
         ADDR_INSPECT_STATE: begin
-          selected = slices[inspect_queue[9:7]].outputs();
+          selected = slices[inspect_slice].outputs();
           return 32'(selected.inspect_state);
         end
         default:            return '0;
@@ -789,6 +790,7 @@ package txr_model_pkg;
       ar_addr       = '0;
       w_data        = '0;
       inspect_queue = '0;
+      inspect_slice = '0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -820,6 +822,9 @@ package txr_model_pkg;
       if (in_csr_block_reset()) begin
         reset_csr();
       end else begin
+        // The slice select follows INSPECT_QUEUE one csr_clk period later,
+        // as the local queue reaches the slices one period later too
+        inspect_slice = inspect_queue[9:7];
         if (bvalid && in.axil_bready) begin
           bvalid  = 0;
           awready = 1;

@@ -57,6 +57,7 @@ module txr_csr
   logic [11:0]                  read_address_q;
   logic [31:0]                  rdata_q;
   logic [GLOBAL_QUEUE_BITS-1:0] inspect_queue_q;
+  logic [SLICE_BITS-1:0]        inspect_slice_q;
   logic                         clear_request_q;
   logic [1:0]                   status_clear_q;
   logic                         release_request_q;
@@ -105,7 +106,12 @@ module txr_csr
   logic [INSPECT_BITS-1:0] inspect_selected;
   logic [31:0]             read_value;
 
-  assign inspect_selected = inspect_state[inspect_queue_q[GLOBAL_QUEUE_BITS-1 -: SLICE_BITS]];
+  // The local queue of INSPECT_QUEUE reaches each slice through a core_clk
+  // register beside its pins, ahead of the slice's inspect_state register,
+  // so the slice is selected by a register of its own that follows
+  // INSPECT_QUEUE one csr_clk period later. The selected slice and the queue
+  // it shows then come from one INSPECT_QUEUE value (Specification, 6).
+  assign inspect_selected = inspect_state[inspect_slice_q];
 
   always_comb begin
     case (read_address_q)
@@ -187,11 +193,13 @@ module txr_csr
   always_ff @(posedge csr_clk) begin
     if (block_reset) begin
       inspect_queue_q   <= '0;
+      inspect_slice_q   <= '0;
       clear_request_q   <= 1'b0;
       status_clear_q    <= '0;
       release_request_q <= 1'b0;
       release_queue_q   <= '0;
     end else begin
+      inspect_slice_q <= inspect_queue_q[GLOBAL_QUEUE_BITS-1 -: SLICE_BITS];
       if (write_inspect) begin
         inspect_queue_q <= write_data_q[GLOBAL_QUEUE_BITS-1:0];
       end

@@ -136,16 +136,16 @@
    output logic                                release_request,
    output logic [GLOBAL_QUEUE_BITS-1:0]        release_queue
  );
-@@ -58,7 +58,7 @@
-   logic [31:0]                  rdata_q;
+@@ -59,7 +59,7 @@
    logic [GLOBAL_QUEUE_BITS-1:0] inspect_queue_q;
+   logic [SLICE_BITS-1:0]        inspect_slice_q;
    logic                         clear_request_q;
 -  logic [1:0]                   status_clear_q;
 +  logic [2:0]                   status_clear_q;
    logic                         release_request_q;
    logic [GLOBAL_QUEUE_BITS-1:0] release_queue_q;
  
-@@ -199,7 +199,7 @@
+@@ -207,7 +207,7 @@
          release_queue_q <= write_data_q[GLOBAL_QUEUE_BITS-1:0];
        end
        clear_request_q   <= write_control & write_data_q[0];
