@@ -273,8 +273,9 @@ it, and 300 ps of each cycle lie outside the slice in both modes.
 ``core_rst_n`` and ``csr_rst_n`` are asynchronous and active low. Each
 passes a two-stage synchronizer and two pipeline registers, and every
 register takes its reset value at a clock edge, so ``core_clk`` must run
-while a reset is held. The fetcher's refetch receiver must be reset by the
-same ``core_rst_n``, because the block's refetch credits restart full (8 per
+while a reset is held, and each reset pin must stay low for at least four
+rising edges of ``core_clk`` (Blencathra-TXR Interface, section 6). The
+fetcher's refetch receiver must be reset by the same ``core_rst_n``, because the block's refetch credits restart full (8 per
 channel).
 
 The release of the core reset is listed in the following table, where e is

@@ -111,7 +111,8 @@ the invalidation was accepted.
 Channel 0 carries queues 0 to 511 (slices 0 to 3) and channel 1 queues 512 to
 1023 (slices 4 to 7). A refetch is one cycle of ``refetchN_valid`` with its
 data, and consumes one credit. The fetcher returns one credit per refetch as a
-one-cycle pulse on ``refetchN_credit``. The block holds ``REFETCH_CREDITS`` = 8
+one-cycle pulse on ``refetchN_credit``. It may return a refetch's credit from
+the cycle in which that refetch is valid. The block holds ``REFETCH_CREDITS`` = 8
 credits per channel after reset. A credit returned while the core reset is
 asserted is ignored, because the fetcher's refetch receiver is reset by the
 same reset.
@@ -124,17 +125,19 @@ Refetches of one queue leave in log order, always on the same channel.
 The registers are 32 bits wide at 4-byte aligned addresses of the 12-bit
 AXI4-Lite space. ``axil_wstrb`` is ignored, so every write writes the whole
 register. Reads of unused addresses return 0 and writes to them have no
-effect. Every response is OKAY.
+effect. Bits outside the fields of the table read 0 and are ignored on a
+write. Every response is OKAY.
 
 The register map is listed in the following table.
 
 ======= ==================== ====== ========================================================
 Offset  Name                 Access Fields
 ======= ==================== ====== ========================================================
-0x000   ID                   RO     0x5458_5201, and 0x5458_5202 in the metal revision
+0x000   ID                   RO     0x5458_5201, 0x5458_5202 in the metal revision and
+                                    0x5458_5203 in revision b
 0x004   CONTROL              WO     [0] clear counters (write 1)
 0x008   STATUS               RW1C   [0] overflow, [1] unmapped, [2] credit error (metal
-                                    revision only, section 8)
+                                    revision and revision b, section 8)
 0x00C   MISS_COUNT           RO     accepted miss entries
 0x010   REFETCH_COUNT        RO     refetches on both channels
 0x014   RETRANSLATE_COUNT    RO     refetches with retranslate = 1
@@ -214,10 +217,14 @@ core_rst_n   everything: slices, spine, credit    ``miss_ready`` and ``inv_ready
 csr_rst_n    CSR registers only                   ``csr_clk`` runs, the datapath works
 ============ ==================================== ============================================
 
+Each reset pin must stay low for at least four rising edges of ``core_clk``,
+the depth of its synchronizer and pipeline. A shorter pulse may be lost.
+
 While the CSR block is in reset, ``csr_phase`` and the AXI4-Lite ready and
 valid outputs are low, so no AXI4-Lite transfer can complete. The exact cycles
 are given in the Specification, section 5. The refetch receiver in the fetcher
-must be reset by the same ``core_rst_n``.
+must be reset by the same ``core_rst_n``. The AXI4-Lite master must be reset
+by both ``core_rst_n`` and ``csr_rst_n``.
 
 7 ECO revision
 ==============
@@ -286,7 +293,9 @@ The metal revision drops a refetch credit that the block cannot hold and
 records it in ``STATUS[2]`` (Blencathra-TXR Specification, section 15). It
 is delivered with the base slices and with the slices of the ECO revision.
 Ports, transfers, latencies and the rules of the sections above are
-unchanged, except that the ``ID`` register reads 0x5458_5202.
+unchanged, except that the ``ID`` register reads 0x5458_5202. Revision b
+(Blencathra-TXR Specification, section 17) has the same function with ``ID``
+0x5458_5203.
 
 8.1 Surplus credits
 -------------------

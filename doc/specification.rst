@@ -510,8 +510,8 @@ The interface puts these rules on the fetcher. The engine does not check them,
 except that an entry to a full queue stalls the miss path and sets the overflow
 flag instead of losing a token.
 
-1. At most eight tokens of a queue are outstanding (logged and not yet
-   refetched).
+1. At most eight tokens of a queue are outstanding (accepted on the miss port
+   and not yet seen on a refetch channel).
 2. A completion for a tag is presented only in a cycle after the miss that
    carries it was accepted.
 3. Refetch acceptance and credit return never depend on ``miss_ready``.
