@@ -49,7 +49,7 @@ Each run prints the scenarios that it counts on lines beginning with
 
 The runs of the top testbench are listed in the following table. The cycles
 are from the logs of ``make bench-top``, and the seconds are the wall time of
-each run of its Verilator build, one run at a time. All ten runs take 16.6 s
+each run of its Verilator build, one run at a time. All ten runs take 16.8 s
 against the limit of 40 s.
 
 ========================== ====== ======= ===================================================
@@ -60,8 +60,10 @@ test=workload               6,525     3.0 every queue code with three tokens and
 test=latency,seed=1           911     0.5 one waiting token at a time in each slice
 test=core_reset,seed=1      1,345     0.7 core reset with eight refetches held, a write half
                                           done and credits on the pins, then a short reset
-test=csr_reset,seed=1         703     0.4 three CSR resets with a write address, read data
-                                          and a write response pending
+test=csr_reset,seed=1         917     0.6 three CSR resets with a write address, read data
+                                          and a write response pending, then reads of
+                                          ``INSPECT_STATE`` 0 to 5 cycles after writes that
+                                          move ``INSPECT_QUEUE`` between slices 0 and 5
 test=overflow,seed=1          735     0.4 ninth token stall and ``STATUS``, release of a
                                           lost completion, release of one queue per slice
 test=invalidate,seed=1      7,179     3.6 invalidation against every stage, guard wrap and
