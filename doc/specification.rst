@@ -813,9 +813,9 @@ the hold ECO made without its base provision, about 30 gates and 2 flops,
 fits in four islands, and the pick cluster has one more.
 
 At the top the count comes from the metal revision of section 15, which
-needs three flops and 58 gates once mapped onto island cells: 17 of the
+needs three flops and 59 gates once mapped onto island cells: 17 of the
 NAND2 kind (a NAND2, or an AOI22 with one pair tied), 13 of the NOR2 kind,
-one OAI22, 10 AND2, 9 OR2, 7 inverters and a buffer. The address decodes of
+one OAI22, 10 AND2, 9 OR2, 7 inverters and two buffers. The address decodes of
 ``ID`` and of the ``STATUS`` read and write are rebuilt from the AXI4-Lite
 address registers at the north edge and take 14 of the NAND gates there,
 two an island, so that unit has eight islands. The credit
@@ -852,7 +852,7 @@ top     inv      ``u_spine.inv_*``, ``u_spine.south_inv*``, ``u_spine.a_inv*``, 
 ======= ======== ============================================================== ======== =======
 
 The slice has 18 islands of 234 cells, 0.97% of its 24,041 synthesized
-cells, and the top 18 islands of 234 cells, 2.1% of its 11,275. The islands
+cells, and the top 18 islands of 234 cells, 2.1% of its 11,093. The islands
 add 29.1 um2 of cells to each slice and to the top.
 
 The unit keys stand for the units listed in the following table.
@@ -1166,17 +1166,20 @@ and 15.1 ps for the top, so 4 and 16 ps. The hold margins stay at 12 and
 The RTL of the base revision is frozen at commit 7ba7679, the last RTL change
 (the start of the slice assertions after a reset), on which both levels were
 laid out and signed off. Any later RTL change needs a reason from a sign-off
-report, a review or a failing test, stated in its commit message. Two such
+report, a review or a failing test, stated in its commit message. Three such
 changes followed. The top's own assertions start once their reset has been
 held for the depth of the reset pipeline (commit 7a25049), because they
 fired in runs from random register contents. The slice's assertions take an
 unknown reset as released, as the top's do (commit 91c79bf), listed as a
 weakness of release 1.0, because in four-state runs of the top they never
 started. Both touch assertions only, and the synthesized netlists are
-unchanged. The ECO revision and the metal revision change the RTL only
-through patches applied to a copy, and the spare cells of both levels are
-added in the layout, not in the RTL. The 1.1 GHz grade of release 1.3 uses
-the frozen RTL unchanged. Revision ``b`` of release 1.4 is also a patched
+unchanged. The CSR block selects the slice of ``INSPECT_STATE`` through a
+register of its own (commit fa39f22, section 6), because a failing test
+read a queue that ``INSPECT_QUEUE`` never named. It changes the top's
+netlist alone, and every top is laid out on it. The ECO revision and the
+metal revision change the RTL only through patches applied to a copy, and
+the spare cells of both levels are added in the layout, not in the RTL.
+The 1.1 GHz grade uses the base RTL unchanged. Revision ``b`` of release 1.4 is also a patched
 copy (section 17.1). Its patch adds the macro clock gates and the new ID,
 and the reference model now returns the package's ID, so that each
 revision's testbench checks the value itself.

@@ -180,11 +180,15 @@ set gates {
   clear2_window      nor2   {clear2_n divider}                                     clear2_window
   divider            inv    {command_window}                                       divider
 
-  # Read firing at 0x000 or 0x008
+  # Read firing at 0x000 or 0x008. The read-held flag's register can stand
+  # in the spine, 100 um from the AXI4-Lite islands, where its flop's weak
+  # output broke the slew limit, so it passes a spare buffer beside the
+  # register.
   read_go            nor2   {read_address_miss read_wait}                          read_go
   read_wait          or2    {read_high_miss read_blocked}                          read_wait
   read_ready         inv    {rvalid_n}                                             read_blocked
-  read_high          or2    {read_set911 read_held_n}                              read_high_miss
+  read_high          or2    {read_set911 read_held}                                read_high_miss
+  read_held_buffer   buf    {read_held_n}                                          read_held
   read_bits911       nand2  {read_zero910 read_address_n11}                        read_set911
   read_bits910       and2   {read_address_n9 read_address_n10}                     read_zero910
   read_address       nand2  {read_low_zero read_mid_zero}                          read_address_miss
