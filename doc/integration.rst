@@ -204,22 +204,23 @@ the ``axil_`` ports on the ``core_clk`` edges that end a cycle in which
 ``csr_phase`` is high.
 
 The measured insertion and skew of the base revision and of the grade are
-listed in the following table, all from run release-1.3. The flat figures
-come from ``make flat-timing`` on the netlists and parasitics of its whole
-runs. The level figures come from the sign-off runs and count only the
-registers of their own level.
+listed in the following table. The flat figures come from ``make
+flat-timing`` on the netlists and parasitics of the whole runs of run
+release-1.5. The level figures come from the sign-off runs of run
+release-1.3 and count only the registers of their own level; those of the
+tops were not taken again on release 1.5's layouts.
 
 ===================================== ============ =============== ===============
 Figure at SS                          Budget       1.0 GHz         ``g11``
 ===================================== ============ =============== ===============
-``core_clk`` insertion, flat          ≤ 600 ps     503.8 ps        491.2 ps
-``csr_clk`` insertion, flat           ≤ 700 ps     512.7 ps        466.7 ps
-``core_clk`` skew across both levels  ≤ 100 ps     54.0 ps         48.2 ps
+``core_clk`` insertion, flat          ≤ 600 ps     523.7 ps        489.0 ps
+``csr_clk`` insertion, flat           ≤ 700 ps     519.6 ps        480.6 ps
+``core_clk`` skew across both levels  ≤ 100 ps     68.6 ps         56.1 ps
 Top registers, latency and skew       about 400 ps 473.5, 58.3 ps  436.6, 27.0 ps
 Slice registers, latency and skew     about 200 ps 183.8, 24.3 ps  168.7, 26.4 ps
 ===================================== ============ =============== ===============
 
-The flat skew is taken over 41,570 registers of both levels.
+The flat skew is taken over 41,538 registers of both levels.
 
 The ECO revision keeps the clock trees of both levels, and its insertion and
 skew have not been measured.
@@ -315,13 +316,13 @@ each counted with its own run's power.
 ============== ============ ===================== ======================= ===============
 Level          Power        Drop limit per rail   Measured drop           Run
 ============== ============ ===================== ======================= ===============
-``txr_slice``  39.2 mW      0.5% (3.5 mV)         VSS 0.27%, VDD 0.26%    release-1
-``txr_top``    318.2 mW     2.5% (17.5 mV)        VDD 1.61%, VSS 1.57%    release-1
-both levels                 3% (21 mV)            1.88%                   release-1
+``txr_slice``  39.1 mW      0.5% (3.5 mV)         VDD 0.33%, VSS 0.28%    release-1.5
+``txr_top``    318.1 mW     2.5% (17.5 mV)        VDD 1.61%, VSS 1.57%    release-1.5
+both levels                 3% (21 mV)            1.94%                   release-1.5
 ============== ============ ===================== ======================= ===============
 
 In the ECO revision each slice draws 39.06 mW, since a held grant reads no
-macro. Of the top's 318.2 mW, 313.3 mW are the eight slices and 5.0 mW the top's
+macro. Of the top's 318.1 mW, 312.9 mW are the eight slices and 5.2 mW the top's
 own logic. Each ring macro counts as 2.5 mW.
 
 The figures assume the bump grid that the chip must provide over the block.
@@ -587,11 +588,11 @@ are outside what those runs judge, or are weaknesses that are known.
 * In the ECO revision a pair is formed only while a slice's output keeps
   up. Under sustained credit backpressure, as in the top testbench's
   workload, no grant is held (Blencathra-TXR Specification, section 13.2).
-* The top's hold repair times both modes and aims 10 ps above zero, so
-  the top keeps +10.7 ps of hold at FF in either mode, on the scan link from
-  ``spare_inv_0_flop1`` to ``u_spine.south_inv_valid_q``, and the grade's
-  top +8.7 ps on a scan link of the merger (run release-1.3). The slices
-  keep +8.4 and +11.0 ps.
+* The top's hold repair times both modes and aims 10 ps above zero.
+  Sign-off reads +7.3 ps of hold at FF on the top, on the scan link from
+  ``u_spine.g_side[7].b_fill_tag_q[10]`` to ``u_csr.rdata_q[24]``, and
+  +5.7 ps on the grade's top, in the shift mode at the AXI4-Lite input
+  ``axil_wdata[8]`` (run release-1.5). The slices keep +8.4 and +11.0 ps.
 * The grade's views time each gate input alone, as sign-off does. The
   layout tool's default, which times inputs carrying one signal as
   switching together, gives the grade's slice a minimum period of
