@@ -114,3 +114,14 @@ release-1.4-2,2026-12-23,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,f487d1b,
 release-1.4-2,2026-12-23,txr_top_g11,sign-off,80.3,0.0,8.7,,0,3078.5,f487d1b,"clean checkout, make signoff then make release-bars: --record OPEN on the equiv tool row (28 passed), --release FAIL on it alone (29 passed)"
 release-1.4-2,2026-12-23,txr_slice-b,sign-off,48.2,0.0,11.4,,0,3944.3,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 28 checks; --release SIGNOFF PASS, 29 checks; figures unchanged"
 release-1.4-2,2026-12-23,txr_top-b,sign-off,111.9,0.0,9.8,,0,2998.4,f487d1b,"clean checkout, make signoff then make release-bars: --record SIGNOFF PASS, 29 checks; --release SIGNOFF PASS, 30 checks; figures unchanged"
+inspect-1,2026-12-23,txr_top,bench,,,,,,,5892ad9,"locked top testbench: test=csr_reset fails on the top bench of all six revisions, 140233 read for 1c0611 or 0c0c22"
+inspect-2,2026-12-23,txr_top,bench,,,,,,,fa39f22,"slice select through inspect_slice_q: every run of the six top benches passes, test=csr_reset 917 cycles"
+equiv-1.5,2026-12-23,txr_top,equiv,,,,,,,fa39f22,"signoff run --only equiv on the new tops: 5 (base), 7 (metal), 8 (b), 10 (grade) unused csr_clk spare flops undecided; own eqcheck proofs decide all"
+metal-1.5-1,2026-12-24,txr_top-metal,sign-off,,,,,,,abf0d4a,"FAIL electrical: 3 pins over the slew limit, spare_axil_7_or2/B 449.8 ps; read-held flag wired from a flop in the spine"
+metal-1.5-2,2026-12-24,txr_top-metal,sign-off,,,,,,,c5cf388,"--only electrical,equiv,frozen after the spare buffer: electrical PASS (234.2 ps), frozen PASS (0 cells, 148 nets), equiv 7 undecided"
+release-1.5,2026-12-24,txr_top-metal,sign-off,151.2,0.0,7.4,,0,3190.1,c5cf388,"same checkout at c5cf388 (metal script buffers the read-held flag): --record OPEN on the equiv tool row alone (29 passed), 7 undecided"
+release-1.5,2026-12-24,txr_top-eco-metal,sign-off,151.2,0.0,7.4,,0,3190.1,c5cf388,"same checkout at c5cf388: --record OPEN on the equiv tool row alone (29 passed)"
+release-1.5,2026-12-24,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,c5cf388,"same checkout at c5cf388: --record SIGNOFF PASS, 28 checks"
+release-1.5,2026-12-24,txr_top_g11,sign-off,63.8,0.0,5.7,,0,3028.9,c5cf388,"same checkout at c5cf388: --record OPEN on the equiv tool row alone (28 passed), 10 undecided"
+release-1.5,2026-12-24,txr_slice-b,sign-off,48.2,0.0,11.4,,0,3944.3,c5cf388,"same checkout at c5cf388: --record SIGNOFF PASS, 28 checks"
+release-1.5,2026-12-24,txr_top-b,sign-off,85.4,0.0,10.5,,0,3054.7,c5cf388,"same checkout at c5cf388: --record OPEN on the equiv tool row alone (28 passed), 8 undecided"
