@@ -200,11 +200,18 @@ and the repair pads each link to its 10 ps margin. Its cell area grew by
 revision's figures follow the base's (setup +151.2 ps on its own read data
 path, hold +7.4 ps).
 
-7 CI and what was not run
-=========================
+7 Hand-off, CI and what was not run
+===================================
 
-CI passed all 30 steps on commit abf0d4a from a clean clone with an empty
-home folder in 38.4 minutes (2,305 s), beside the release run's flows. The
+In the same build at commit c5cf388, ``make handoff``, ``make
+check-handoff-sdc`` and ``make check-handoff-sdc-fail`` (after ``make
+hold-classes-b``) took 61 minutes beside CI: 72 of 72 hand-off SDC files
+passed, with a largest difference of 0.002 ps against the sign-off runs,
+and the fail target failed on each of its seven bad inputs.
+
+CI passed all 30 steps from a clean clone with an empty home folder on
+commit abf0d4a in 38.4 minutes (2,305 s), beside the release run's flows,
+and on commit 4c1a594 in 39.4 minutes (2,366 s), beside the hand-off. The
 metal revision's broken copies (``make bench-top-metal-cases``) were all
 caught on the mended RTL, ``clear_not_reset`` by ``metal_csr_reset`` with
 its regenerated patch.

@@ -125,3 +125,4 @@ release-1.5,2026-12-24,txr_slice_g11,sign-off,46.3,0.0,11.0,,0,3990.6,c5cf388,"s
 release-1.5,2026-12-24,txr_top_g11,sign-off,63.8,0.0,5.7,,0,3028.9,c5cf388,"same checkout at c5cf388: --record OPEN on the equiv tool row alone (28 passed), 10 undecided"
 release-1.5,2026-12-24,txr_slice-b,sign-off,48.2,0.0,11.4,,0,3944.3,c5cf388,"same checkout at c5cf388: --record SIGNOFF PASS, 28 checks"
 release-1.5,2026-12-24,txr_top-b,sign-off,85.4,0.0,10.5,,0,3054.7,c5cf388,"same checkout at c5cf388: --record OPEN on the equiv tool row alone (28 passed), 8 undecided"
+handoff-1.5,2026-12-24,txr_top,handoff,,,,,,,c5cf388,"make handoff, check-handoff-sdc 72 of 72 (largest difference 0.002 ps), check-handoff-sdc-fail fails on its seven bad inputs"
