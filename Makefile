@@ -37,3 +37,4 @@ help:
 -include mk/revision_b.mk
 -include mk/power.mk
 -include mk/b_bench.mk
+-include mk/map_bench.mk

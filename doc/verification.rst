@@ -232,6 +232,66 @@ top, seed 2, no. 100         condition of ``release_queue_q``            every e
                                                                          take the queue only together with the release.
 ============================ =========================================== ===================================================
 
+6.3 Register offsets
+--------------------
+
+The top testbench reads and writes the registers at the offsets of the RTL
+package ``rtl/txr_pkg.sv``. The reference model places the registers at the
+offsets of the register table of the Blencathra-TXR Interface (section 4),
+written out in ``model/txr_model_pkg.sv``, and not at the package's. An
+offset of the package that differs from the table therefore reaches, in the
+design, a register that the model does not place there, and the read data at
+the AXI4-Lite pins, or a counter or flag that a write acts on, differs from
+the model's. A model that takes its offsets from the package moves with the
+design and the testbench, and no run can see a moved offset. With the model
+of commit 8cc73d3, which did so, the cases ``refetch_count_offset`` and
+``control_offset`` below, the two cases run with it, passed every run.
+
+The cases are copies of ``rtl/`` with one offset of the package moved by one
+byte, kept as ``tests/cases/txr_pkg.*_offset.patch``. ``make
+bench-top-map-cases`` builds the top testbench on each copy, runs the ten runs
+of section 2.1, which are the runs of the sign-off command's bench check, and
+fails on any case that no run catches. A case is caught when a run prints an
+error. CI runs it, and runs ``make bench-top-map-cases-fail``, which passes
+only when the check fails on the case ``comment_only``, a comment change. The
+results of ``make bench-top-map-cases`` in the main build are listed in the
+following table. In every caught run the first error is the difference of
+``axil_rdata`` from the model.
+
+============================ ============================ ==================================
+Case                         Change                       Runs that failed
+============================ ============================ ==================================
+``id_offset``                ``ID`` at 0x001              core_reset, csr_reset, random
+                                                          (seeds 1 to 3)
+``control_offset``           ``CONTROL`` at 0x005         random (seeds 1 to 3)
+``status_offset``            ``STATUS`` at 0x009          overflow
+``miss_count_offset``        ``MISS_COUNT`` at 0x00D      all ten
+``refetch_count_offset``     ``REFETCH_COUNT`` at 0x011   all ten
+``retranslate_count_offset`` ``RETRANSLATE_COUNT`` at     workload, csr_reset, overflow,
+                             0x015                        invalidate, backpressure, random
+                                                          (seeds 1 to 3)
+``inspect_queue_offset``     ``INSPECT_QUEUE`` at 0x01D   core_reset, csr_reset, overflow,
+                                                          invalidate, random (seeds 1 to 3)
+``inspect_state_offset``     ``INSPECT_STATE`` at 0x021   csr_reset, overflow, invalidate,
+                                                          random (seeds 1 to 3)
+``release_offset``           ``RELEASE`` at 0x025         overflow, random (seeds 1 to 3)
+============================ ============================ ==================================
+
+The case ``unmapped_count_offset`` (``UNMAPPED_COUNT`` at 0x019) is kept in
+``tests/cases`` but is not in the target's list, because no output can show
+it: with ``QUEUES`` = 128 no local queue is unmapped (Blencathra-TXR
+Specification, section 2), so ``UNMAPPED_COUNT`` and ``STATUS[1]`` stay 0, and
+the design reads 0 at 0x018 and at 0x019 as at every unused offset. ``make
+bench-top-map-cases MAP_CASE_NAMES=unmapped_count_offset`` reports it as not
+caught.
+
+The ``ID`` value is not covered in the same way: the model returns the
+package's ``ID`` (section 8.4), and the base testbench checks ``ID``
+against the package's value, so a wrong value in the base revision's package
+would pass the base testbench. The metal and ``b`` testbenches check their
+own written-out values. This was found by reading the model and the testbench
+and was not run as a case.
+
 7 ECO revision
 ==============
 

@@ -32,6 +32,25 @@ package txr_model_pkg;
   } slice_out_t;
 
   // ==========================================================================
+  // Register map
+  // ==========================================================================
+  // Offsets of the register table of the Blencathra-TXR Interface, section 4,
+  // written out here rather than taken from txr_pkg: the bench reads and
+  // writes at the package's offsets, so an offset of the RTL that differs
+  // from the table reaches a register the model does not place there, and the
+  // read data or a counter at the pins differs from the model's.
+  localparam bit [11:0] MAP_ID                = 12'h000;
+  localparam bit [11:0] MAP_CONTROL           = 12'h004;
+  localparam bit [11:0] MAP_STATUS            = 12'h008;
+  localparam bit [11:0] MAP_MISS_COUNT        = 12'h00C;
+  localparam bit [11:0] MAP_REFETCH_COUNT     = 12'h010;
+  localparam bit [11:0] MAP_RETRANSLATE_COUNT = 12'h014;
+  localparam bit [11:0] MAP_UNMAPPED_COUNT    = 12'h018;
+  localparam bit [11:0] MAP_INSPECT_QUEUE     = 12'h01C;
+  localparam bit [11:0] MAP_INSPECT_STATE     = 12'h020;
+  localparam bit [11:0] MAP_RELEASE           = 12'h024;
+
+  // ==========================================================================
   // Top pins
   // ==========================================================================
   typedef struct packed {
@@ -707,22 +726,23 @@ package txr_model_pkg;
     endfunction
 
     // Value that a read at a csr_clk edge ending this cycle would return. The
-    // ID is the package's, so each revision's bench checks its value itself.
+    // ID is the package's: the metal and b benches check their written-out
+    // values, and the base bench checks the package's value.
     function bit [31:0] register_value(bit [11:0] addr);
       slice_out_t selected;
       case (addr)
-        ADDR_ID:            return ID_VALUE;
-        ADDR_STATUS:        return {29'b0, status_credit_error, status_unmapped, status_overflow};
-        ADDR_MISSES:        return miss_count;
-        ADDR_REFETCHES:     return refetch_count;
-        ADDR_RETRANSLATES:  return retranslate_count;
-        ADDR_UNMAPPED:      return unmapped_count;
-        ADDR_INSPECT_QUEUE: return 32'(inspect_queue);
-        ADDR_INSPECT_STATE: begin
+        MAP_ID:                return ID_VALUE;
+        MAP_STATUS:            return {29'b0, status_credit_error, status_unmapped, status_overflow};
+        MAP_MISS_COUNT:        return miss_count;
+        MAP_REFETCH_COUNT:     return refetch_count;
+        MAP_RETRANSLATE_COUNT: return retranslate_count;
+        MAP_UNMAPPED_COUNT:    return unmapped_count;
+        MAP_INSPECT_QUEUE:     return 32'(inspect_queue);
+        MAP_INSPECT_STATE: begin
           selected = slices[inspect_slice].outputs();
           return 32'(selected.inspect_state);
         end
-        default:            return '0;
+        default:               return '0;
       endcase
     endfunction
 
@@ -799,10 +819,10 @@ package txr_model_pkg;
     function command_t write_register(bit [11:0] addr, bit [31:0] data);
       command_t written = '0;
       case (addr)
-        ADDR_CONTROL:       written.clear = data[0];
-        ADDR_STATUS:        written.status_clear = {metal && data[2], data[1:0]};
-        ADDR_INSPECT_QUEUE: inspect_queue = data[GLOBAL_QUEUE_BITS-1:0];
-        ADDR_RELEASE: begin
+        MAP_CONTROL:       written.clear = data[0];
+        MAP_STATUS:        written.status_clear = {metal && data[2], data[1:0]};
+        MAP_INSPECT_QUEUE: inspect_queue = data[GLOBAL_QUEUE_BITS-1:0];
+        MAP_RELEASE: begin
           written.release_valid = 1;
           written.release_queue = data[GLOBAL_QUEUE_BITS-1:0];
         end
