@@ -243,9 +243,7 @@ offset of the package that differs from the table therefore reaches, in the
 design, a register that the model does not place there, and the read data at
 the AXI4-Lite pins, or a counter or flag that a write acts on, differs from
 the model's. A model that takes its offsets from the package moves with the
-design and the testbench, and no run can see a moved offset. With the model
-of commit 8cc73d3, which did so, the cases ``refetch_count_offset`` and
-``control_offset`` below, the two cases run with it, passed every run.
+design and the testbench, and no run can see a moved offset.
 
 The cases are copies of ``rtl/`` with one offset of the package moved by one
 byte, kept as ``tests/cases/txr_pkg.*_offset.patch``. ``make
@@ -254,9 +252,11 @@ of section 2.1, which are the runs of the sign-off command's bench check, and
 fails on any case that no run catches. A case is caught when a run prints an
 error. CI runs it, and runs ``make bench-top-map-cases-fail``, which passes
 only when the check fails on the case ``comment_only``, a comment change. The
-results of ``make bench-top-map-cases`` in the main build are listed in the
-following table. In every caught run the first error is the difference of
-``axil_rdata`` from the model.
+results of ``make bench-top-map-cases`` in the main build at commit bb91141
+are listed in the following table. In every failed run the first error is a
+difference from the model at the pins: of ``axil_rdata``, and in the case
+``release_offset`` of ``refetch0_valid`` or ``refetch0_data``, where the
+design releases a waiting queue that the model keeps waiting.
 
 ============================ ============================ ==================================
 Case                         Change                       Runs that failed
