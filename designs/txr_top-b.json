@@ -31,7 +31,7 @@
   "macros": ["txr_slice", "fakeregfile_128x64"],
   "bench": {
     "top": "txr_top_tb",
-    "files": ["model/txr_model_pkg.sv", "build/b/tb/txr_top_tb.sv"],
+    "files": ["build/b/model/txr_model_pkg.sv", "build/b/tb/txr_top_tb.sv"],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
@@ -51,7 +51,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/txr_model_pkg.sv",
+  "model": "build/b/model/txr_model_pkg.sv",
   "platform": "asap7",
   "flow": {"config": "flow/txr_top/config-b.mk", "sdc": ["constraints/txr_top.func.sdc", "constraints/txr_top.shift.sdc"]},
   "goal": {"figure": null, "claimed": null},

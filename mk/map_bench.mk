@@ -1,5 +1,5 @@
 # ============================================================================
-# map_bench.mk  Register-map cases of the top testbench
+# map_bench.mk  Package cases of the top testbench
 # ============================================================================
 
 .PHONY: bench-top-map-cases bench-top-map-cases-fail
@@ -7,30 +7,37 @@
 # ----------------------------------------------------------------------------
 # Broken copies
 # ----------------------------------------------------------------------------
-# Each case is the base RTL with one register offset of the package moved by
-# one byte (tests/cases/txr_pkg.*_offset.patch), under the base testbench
-# with the runs of the design description, which are the runs of sign-off's
+# Each case is the base RTL with one line of the package changed
+# (tests/cases/txr_pkg.NAME.patch): a register offset moved by one byte, or a
+# value of the Blencathra-TXR Specification, section 1.2, or of the interface
+# table's ID changed. A case named metal_NAME or b_NAME changes that
+# revision's patched RTL instead. Each runs under its revision's testbench
+# with the runs of its design description, which are the runs of sign-off's
 # bench check. The bench reads and writes at the package's offsets and the
-# reference model places the registers at the offsets of the interface
-# table, so a moved offset shows at the AXI4-Lite pins or in a counter. A
-# case is caught when at least one run fails. Every listed case must be
-# caught. The case comment_only is the bad input of this check.
+# reference model keeps its own copy of the offsets and values, so a changed
+# line shows at the pins. A case is caught when at least one run fails. Every
+# listed case must be caught. The case comment_only is the bad input of this
+# check.
 #
-# The case unmapped_count_offset is not listed: with QUEUES = 128 no queue is
-# unmapped (Blencathra-TXR Specification, section 2), so UNMAPPED_COUNT stays
-# 0 and reads 0 at both offsets, as an unused offset does; no output can show
-# the move.
+# Cases kept in tests/cases but not listed, because no output can show them:
+# unmapped_count_offset, since with QUEUES = 128 no queue is unmapped
+# (Blencathra-TXR Specification, section 2), so UNMAPPED_COUNT stays 0 and
+# reads 0 at both offsets, as an unused offset does; slice_chains and
+# top_chains, since the chains are stitched in layout, the RTL drives every
+# scan_out low and the bench holds the scan inputs low.
 MAP_CASE_NAMES ?= id_offset control_offset status_offset miss_count_offset \
                   refetch_count_offset retranslate_count_offset \
-                  inspect_queue_offset inspect_state_offset release_offset
+                  inspect_queue_offset inspect_state_offset release_offset \
+                  ring_slots log_credits out_depth out_credits refetch_credits \
+                  guard_limit history id_value metal_id_value b_id_value
 MAP_CASE_BUILD := build/map/cases
-MAP_CASE_RUNS   = $(call top_bench_json,d["bench"]["plusargs"])
+
+map_case_json = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*$(2), sep="\n")' $(1)
 
 bench-top-map-cases: $(foreach name,$(MAP_CASE_NAMES),$(MAP_CASE_BUILD)/$(name)/$(TOP_SIM).built)
 	@failed=0; \
 	for name in $(MAP_CASE_NAMES); do \
 	  caught=""; \
-	  $(MAP_CASE_RUNS) > $(MAP_CASE_BUILD)/$$name/runs.txt; \
 	  while read -r args; do \
 	    run=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	    log=$(MAP_CASE_BUILD)/$$name/$$run.log; \
@@ -42,13 +49,27 @@ bench-top-map-cases: $(foreach name,$(MAP_CASE_NAMES),$(MAP_CASE_BUILD)/$(name)/
 	done; \
 	exit $$failed
 
+# $(call map_case_build,OUT_DIR,RTL_DIR,DESIGN,PATCH)
+define map_case_build
+rm -rf $(1)
+mkdir -p $(1)
+cp -r $(2) $(1)/rtl
+patch -s -p1 -d $(1)/rtl < $(4)
+$(call map_case_json,$(3),d["bench"]["plusargs"]) > $(1)/runs.txt
+$(call top_bench_build,$(1),$(patsubst $(2)/%,$(1)/rtl/%,$(shell $(call map_case_json,$(3),d["files"] + d["bench"]["files"]))))
+touch $(1)/$(TOP_SIM).built
+endef
+
 $(MAP_CASE_BUILD)/%/$(TOP_SIM).built: $(TOP_BENCH_SOURCES) $(TOP_BENCH_DESIGN) tests/cases/txr_pkg.%.patch
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl $(@D)/rtl
-	patch -s -p1 -d $(@D)/rtl < tests/cases/txr_pkg.$*.patch
-	$(call top_bench_build,$(@D),$(patsubst rtl/%,$(@D)/rtl/%,$(TOP_BENCH_SOURCES)))
-	touch $@
+	$(call map_case_build,$(@D),rtl,$(TOP_BENCH_DESIGN),tests/cases/txr_pkg.$*.patch)
+
+$(MAP_CASE_BUILD)/metal_%/$(TOP_SIM).built: build/metal/sources.done model/txr_model_pkg.sv designs/txr_top-metal.json \
+                                            tests/cases/txr_pkg.metal_%.patch
+	$(call map_case_build,$(@D),build/metal/rtl,designs/txr_top-metal.json,tests/cases/txr_pkg.metal_$*.patch)
+
+$(MAP_CASE_BUILD)/b_%/$(TOP_SIM).built: build/b/sources.done model/txr_model_pkg.sv designs/txr_top-b.json \
+                                        tests/cases/txr_pkg.b_%.patch
+	$(call map_case_build,$(@D),build/b/rtl,designs/txr_top-b.json,tests/cases/txr_pkg.b_$*.patch)
 
 # The bad input: a comment change, which no run can catch, so the check must
 # fail on it and name it.

@@ -20,19 +20,19 @@ ECO_METAL_PATCHES    = $(ECO_PATCHES) $(METAL_RTL_PATCHES) $(ECO_METAL_TB_PATCHE
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
-# rtl/ and tb/ stay as the base has them. Each revision's sources are a
-# patched copy, where a file is rewritten only when its content changes, so
+# rtl/, tb/ and model/ stay as the base has them. Each revision's sources are
+# a patched copy, where a file is rewritten only when its content changes, so
 # that later stages follow contents.
 # $(call patched_copy,BUILD,PATCHES)
 define patched_copy
 rm -rf $(1)/patched
-mkdir -p $(1)/patched $(1)/rtl $(1)/tb
-cp -r rtl tb $(1)/patched/
+mkdir -p $(1)/patched $(1)/rtl $(1)/tb $(1)/model
+cp -r rtl tb model $(1)/patched/
 for patch in $(2); do \
   echo "applying $$patch"; \
   patch -d $(1)/patched -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 done
-for file in $(1)/patched/rtl/*.sv $(1)/patched/tb/*.sv; do \
+for file in $(1)/patched/rtl/*.sv $(1)/patched/tb/*.sv $(1)/patched/model/*.sv; do \
   target=$(1)/$${file#$(1)/patched/}; \
   cmp -s $$file $$target || cp $$file $$target; \
 done
@@ -41,14 +41,14 @@ endef
 
 metal-sources: $(METAL_BUILD)/sources.done
 
-$(METAL_BUILD)/sources.done: $(wildcard rtl/*.sv tb/*.sv) $(METAL_PATCHES)
+$(METAL_BUILD)/sources.done: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(METAL_PATCHES)
 	@test -n "$(METAL_RTL_PATCHES)" || { echo "no patch in eco/metal/rtl"; exit 1; }
 	$(call patched_copy,$(METAL_BUILD),$(METAL_PATCHES))
 
 # The metal change on top of the hold ECO, applied in that order
 eco-metal-sources: $(ECO_METAL_BUILD)/sources.done
 
-$(ECO_METAL_BUILD)/sources.done: $(wildcard rtl/*.sv tb/*.sv) $(ECO_METAL_PATCHES)
+$(ECO_METAL_BUILD)/sources.done: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(ECO_METAL_PATCHES)
 	@test -n "$(ECO_PATCHES)" -a -n "$(METAL_RTL_PATCHES)" || { echo "no patch of the hold ECO or the metal revision"; exit 1; }
 	$(call patched_copy,$(ECO_METAL_BUILD),$(ECO_METAL_PATCHES))
 

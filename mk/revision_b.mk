@@ -3,21 +3,23 @@
 # ============================================================================
 
 # Revision b is the base RTL with the metal revision's patch and its own
-# change, and the base benches with the metal bench patch and its own
-# expected ID. Each target NAME-b is the base target NAME run with
-# REVISION=b, which moves every build folder to build/b and every sign-off
-# configuration to its -b name.
-B_BUILD       := build/b
-B_RTL_PATCHES  = $(METAL_RTL_PATCHES) $(sort $(wildcard eco/b/rtl/*.patch))
-B_TB_PATCHES   = $(METAL_TB_PATCHES) $(sort $(wildcard eco/b/tb/*.patch))
+# change, the base benches with the metal bench patch and its own expected
+# ID, and the reference model with its own ID. Each target NAME-b is the base
+# target NAME run with REVISION=b, which moves every build folder to build/b
+# and every sign-off configuration to its -b name.
+B_BUILD          := build/b
+B_RTL_PATCHES     = $(METAL_RTL_PATCHES) $(sort $(wildcard eco/b/rtl/*.patch))
+B_TB_PATCHES      = $(METAL_TB_PATCHES) $(sort $(wildcard eco/b/tb/*.patch))
+B_MODEL_PATCHES   = $(sort $(wildcard eco/b/model/*.patch))
 
 .PHONY: b-sources
 
 b-sources: $(B_BUILD)/sources.done
 
-$(B_BUILD)/sources.done: $(wildcard rtl/*.sv tb/*.sv) $(B_RTL_PATCHES) $(B_TB_PATCHES)
-	@test -n "$(wildcard eco/b/rtl/*.patch)" -a -n "$(wildcard eco/b/tb/*.patch)" || { echo "no patch in eco/b"; exit 1; }
-	$(call patched_copy,$(B_BUILD),$(B_RTL_PATCHES) $(B_TB_PATCHES))
+$(B_BUILD)/sources.done: $(wildcard rtl/*.sv tb/*.sv model/*.sv) $(B_RTL_PATCHES) $(B_TB_PATCHES) $(B_MODEL_PATCHES)
+	@test -n "$(wildcard eco/b/rtl/*.patch)" -a -n "$(wildcard eco/b/tb/*.patch)" -a -n "$(B_MODEL_PATCHES)" \
+	  || { echo "no patch in eco/b"; exit 1; }
+	$(call patched_copy,$(B_BUILD),$(B_RTL_PATCHES) $(B_TB_PATCHES) $(B_MODEL_PATCHES))
 
 # ----------------------------------------------------------------------------
 # Targets of revision b

@@ -2,6 +2,58 @@
 // txr_model_pkg.sv  Cycle-exact reference model of the engine
 // ============================================================================
 
+// ============================================================================
+// Values of the documents
+// ============================================================================
+// Written out from the Blencathra-TXR Specification (sections 1, 1.2 and 2)
+// and Interface (section 4) rather than taken from txr_pkg. The design and
+// the testbench read the package, so a package value that differs from the
+// documents changes the design alone, and its pins differ from the model's.
+// QUEUES is the package's, because 96 to 128 queues per slice are allowed.
+package txr_spec_pkg;
+
+  // Sizes
+  localparam int SLICES          = 8;
+  localparam int QUEUES          = txr_pkg::QUEUES;
+  localparam int RING_SLOTS      = 8;
+  localparam int LOG_CREDITS     = 6;
+  localparam int OUT_DEPTH       = 4;
+  localparam int OUT_CREDITS     = 7;
+  localparam int REFETCH_CREDITS = 8;
+  localparam int GUARD_LIMIT     = 5;
+  localparam int HISTORY         = 4;
+
+  // Field widths
+  localparam int QUEUE_BITS        = 7;
+  localparam int GLOBAL_QUEUE_BITS = 10;
+  localparam int TAG_BITS          = 12;
+  localparam int INDEX_BITS        = 16;
+  localparam int EPOCH_BITS        = 3;
+  localparam int GUARD_BITS        = 3;
+  localparam int COUNT_BITS        = 4;
+  localparam int SLOT_BITS         = 3;
+  localparam int LOG_BITS          = 38;
+  localparam int OUT_BITS          = 37;
+
+  // Register offsets
+  localparam bit [11:0] MAP_ID                = 12'h000;
+  localparam bit [11:0] MAP_CONTROL           = 12'h004;
+  localparam bit [11:0] MAP_STATUS            = 12'h008;
+  localparam bit [11:0] MAP_MISS_COUNT        = 12'h00C;
+  localparam bit [11:0] MAP_REFETCH_COUNT     = 12'h010;
+  localparam bit [11:0] MAP_RETRANSLATE_COUNT = 12'h014;
+  localparam bit [11:0] MAP_UNMAPPED_COUNT    = 12'h018;
+  localparam bit [11:0] MAP_INSPECT_QUEUE     = 12'h01C;
+  localparam bit [11:0] MAP_INSPECT_STATE     = 12'h020;
+  localparam bit [11:0] MAP_RELEASE           = 12'h024;
+
+  // ID of each revision
+  localparam bit [31:0] ID_BASE       = 32'h5458_5201;
+  localparam bit [31:0] ID_METAL      = 32'h5458_5202;
+  localparam bit [31:0] ID_REVISION_B = 32'h5458_5203;
+
+endpackage
+
 // Outputs are exact from the cycle after the first cycle with the internal core
 // reset asserted: with core_rst_n low at the edge that ends cycle 0, from cycle
 // 5. The AXI4-Lite outputs are exact only after the first csr_clk edge in
@@ -9,7 +61,11 @@
 // first cycle without core reset.
 
 package txr_model_pkg;
-  import txr_pkg::*;
+  import txr_spec_pkg::*;
+
+  // Revision b has the metal revision's function and its own ID. Its model
+  // is this file with REVISION_B set by revision b's patch.
+  localparam bit REVISION_B = 1'b0;
 
   // ==========================================================================
   // Slice pins
@@ -30,25 +86,6 @@ package txr_model_pkg;
     logic        out_valid;     logic [36:0] out_data;
     logic        overflow;
   } slice_out_t;
-
-  // ==========================================================================
-  // Register map
-  // ==========================================================================
-  // Offsets of the register table of the Blencathra-TXR Interface, section 4,
-  // written out here rather than taken from txr_pkg: the bench reads and
-  // writes at the package's offsets, so an offset of the RTL that differs
-  // from the table reaches a register the model does not place there, and the
-  // read data or a counter at the pins differs from the model's.
-  localparam bit [11:0] MAP_ID                = 12'h000;
-  localparam bit [11:0] MAP_CONTROL           = 12'h004;
-  localparam bit [11:0] MAP_STATUS            = 12'h008;
-  localparam bit [11:0] MAP_MISS_COUNT        = 12'h00C;
-  localparam bit [11:0] MAP_REFETCH_COUNT     = 12'h010;
-  localparam bit [11:0] MAP_RETRANSLATE_COUNT = 12'h014;
-  localparam bit [11:0] MAP_UNMAPPED_COUNT    = 12'h018;
-  localparam bit [11:0] MAP_INSPECT_QUEUE     = 12'h01C;
-  localparam bit [11:0] MAP_INSPECT_STATE     = 12'h020;
-  localparam bit [11:0] MAP_RELEASE           = 12'h024;
 
   // ==========================================================================
   // Top pins
@@ -572,7 +609,6 @@ package txr_model_pkg;
     localparam int SINCE_LIMIT   = 1000;
 
     txr_slice_model slices [SLICES];
-    int             credit_limit;
 
     // Reset synchronizers and pipelines, 1 = asserted
     bit             core_sync1, core_sync2, core_pipe1, core_reset, core_reset_before;
@@ -637,8 +673,11 @@ package txr_model_pkg;
     bit [2:0]                   inspect_slice;
     bit [QUEUE_BITS-1:0]        inspect_spine;
 
+    // The argument is the fetcher's buffer, which the Specification makes
+    // equal to the credits of a refetch channel.
     function new(int refetch_credits = REFETCH_CREDITS);
-      credit_limit = refetch_credits;
+      if (refetch_credits != REFETCH_CREDITS)
+        $error("the bench's fetcher holds %0d refetches, not REFETCH_CREDITS = %0d", refetch_credits, REFETCH_CREDITS);
       metal        = 0;
       foreach (slices[s]) slices[s] = new();
 
@@ -725,13 +764,11 @@ package txr_model_pkg;
       return buffer[slice].size();
     endfunction
 
-    // Value that a read at a csr_clk edge ending this cycle would return. The
-    // ID is the package's: the metal and b benches check their written-out
-    // values, and the base bench checks the package's value.
+    // Value that a read at a csr_clk edge ending this cycle would return
     function bit [31:0] register_value(bit [11:0] addr);
       slice_out_t selected;
       case (addr)
-        MAP_ID:                return ID_VALUE;
+        MAP_ID:                return !metal ? ID_BASE : REVISION_B ? ID_REVISION_B : ID_METAL;
         MAP_STATUS:            return {29'b0, status_credit_error, status_unmapped, status_overflow};
         MAP_MISS_COUNT:        return miss_count;
         MAP_REFETCH_COUNT:     return refetch_count;
@@ -779,7 +816,7 @@ package txr_model_pkg;
 
       foreach (last_pop[c]) begin
         last_pop[c]        = ROW - 1;
-        channel_credits[c] = credit_limit;
+        channel_credits[c] = REFETCH_CREDITS;
         credit_port[c]     = 0;
         refetch_valid[c]   = 0;
         refetch_entry[c]   = '0;
@@ -980,11 +1017,11 @@ package txr_model_pkg;
           end
         end
         refetch_valid[c]   = popped[c] && !core_pipe1;
-        surplus[c]         = metal && credit_port[c] && channel_credits[c] == credit_limit;
+        surplus[c]         = metal && credit_port[c] && channel_credits[c] == REFETCH_CREDITS;
         channel_credits[c] = channel_credits[c] - int'(popped[c]) + int'(credit_port[c] && !surplus[c]);
       end
       foreach (channel_credits[c])
-        if (channel_credits[c] > credit_limit) $error("refetch channel %0d holds %0d credits", c, channel_credits[c]);
+        if (channel_credits[c] > REFETCH_CREDITS) $error("refetch channel %0d holds %0d credits", c, channel_credits[c]);
       credit_port[0] = in.refetch0_credit;
       credit_port[1] = in.refetch1_credit;
       foreach (credit_spine[s]) begin
