@@ -1180,6 +1180,4 @@ netlist alone, and every top is laid out on it. The ECO revision and the
 metal revision change the RTL only through patches applied to a copy, and
 the spare cells of both levels are added in the layout, not in the RTL.
 The 1.1 GHz grade uses the base RTL unchanged. Revision ``b`` of release 1.4 is also a patched
-copy (section 17.1). Its patch adds the macro clock gates and the new ID,
-and the reference model now returns the package's ID, so that each
-revision's testbench checks the value itself.
+copy (section 17.1). Its patch adds the macro clock gates and the new ID.

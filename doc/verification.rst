@@ -9,10 +9,11 @@ Each of the two levels of Blencathra-TXR has its own self-checking testbench.
 A testbench drives every input pin at the falling edge of the clock and
 compares every output pin with the cycle-exact reference model of
 ``model/txr_model_pkg.sv`` in every cycle after reset, whether the output is
-valid or not. Any difference fails the run. Each testbench also keeps its own
-scoreboard of the tokens of every queue, which checks order, the invalidation
-rule of the Blencathra-TXR Specification (section 4.8) and the credits
-independently of the model.
+valid or not. Any difference fails the run. The model takes none of the
+values that the documents fix from the RTL package (section 6.3). Each
+testbench also keeps its own scoreboard of the tokens of every queue, which
+checks order, the invalidation rule of the Blencathra-TXR Specification
+(section 4.8) and the credits independently of the model.
 
 The testbenches are listed in the following table.
 
@@ -232,31 +233,45 @@ top, seed 2, no. 100         condition of ``release_queue_q``            every e
                                                                          take the queue only together with the release.
 ============================ =========================================== ===================================================
 
-6.3 Register offsets
---------------------
+6.3 Package values
+------------------
 
-The top testbench reads and writes the registers at the offsets of the RTL
-package ``rtl/txr_pkg.sv``. The reference model places the registers at the
-offsets of the register table of the Blencathra-TXR Interface (section 4),
-written out in ``model/txr_model_pkg.sv``, and not at the package's. An
-offset of the package that differs from the table therefore reaches, in the
-design, a register that the model does not place there, and the read data at
-the AXI4-Lite pins, or a counter or flag that a write acts on, differs from
-the model's. A model that takes its offsets from the package moves with the
-design and the testbench, and no run can see a moved offset.
+The design and the top testbench take their sizes, register offsets and
+``ID`` from the RTL package ``rtl/txr_pkg.sv``. The reference model keeps its
+own copy of every value that the documents fix, in the package
+``txr_spec_pkg`` at the head of ``model/txr_model_pkg.sv``: the parameters of
+the Blencathra-TXR Specification (section 1.2), the field widths of its
+section 2, and the register offsets and the ``ID`` of each revision of the
+Blencathra-TXR Interface (section 4). ``QUEUES`` alone is the RTL package's,
+because 96 to 128 queues per slice are allowed. A package value that differs
+from the documents therefore changes the design and the testbench but not
+the model, and an output pin differs from the model's. A model that takes
+the value from the package changes with the design, and no run can see it.
 
-The cases are copies of ``rtl/`` with one offset of the package moved by one
-byte, kept as ``tests/cases/txr_pkg.*_offset.patch``. ``make
-bench-top-map-cases`` builds the top testbench on each copy, runs the ten runs
-of section 2.1, which are the runs of the sign-off command's bench check, and
-fails on any case that no run catches. A case is caught when a run prints an
-error. CI runs it, and runs ``make bench-top-map-cases-fail``, which passes
-only when the check fails on the case ``comment_only``, a comment change. The
-results of ``make bench-top-map-cases`` in the main build at commit bb91141
-are listed in the following table. In every failed run the first error is a
-difference from the model at the pins: of ``axil_rdata``, and in the case
-``release_offset`` of ``refetch0_valid`` or ``refetch0_data``, where the
-design releases a waiting queue that the model keeps waiting.
+The top testbench gives the model the depth of its fetcher's receive
+buffer, which is the package's ``REFETCH_CREDITS``. The model reports an
+error when that depth differs from its own ``REFETCH_CREDITS``. The base
+testbench's own ``ID`` check expects the package's value, and the comparison
+at ``axil_rdata`` checks the Interface's.
+
+The cases are copies of the RTL with one line of the package changed, kept
+as ``tests/cases/txr_pkg.NAME.patch``. A case named ``metal_NAME`` or
+``b_NAME`` changes the patched RTL of that revision and runs under its
+testbench, and every other case changes ``rtl/``. ``make
+bench-top-map-cases`` builds the top testbench on each copy, runs the runs of
+the revision's design description (the ten of section 2.1, eleven for the
+metal revision and revision b), which are the runs of the sign-off command's
+bench check, and fails on any case that no run catches. A case is caught
+when a run prints an error. CI runs it, and runs ``make
+bench-top-map-cases-fail``, which passes only when the check fails on the
+case ``comment_only``, a comment change.
+
+The results of ``make bench-top-map-cases`` in the main build at commit
+30b83c8 are listed in the following two tables. For the register offsets,
+the first error of every failed run is a difference from the model at the
+pins: of ``axil_rdata``, and in the case ``release_offset`` of
+``refetch0_valid`` or ``refetch0_data``, where the design releases a waiting
+queue that the model keeps waiting.
 
 ============================ ============================ ==================================
 Case                         Change                       Runs that failed
@@ -277,20 +292,52 @@ Case                         Change                       Runs that failed
 ``release_offset``           ``RELEASE`` at 0x025         overflow, random (seeds 1 to 3)
 ============================ ============================ ==================================
 
-The case ``unmapped_count_offset`` (``UNMAPPED_COUNT`` at 0x019) is kept in
-``tests/cases`` but is not in the target's list, because no output can show
-it: with ``QUEUES`` = 128 no local queue is unmapped (Blencathra-TXR
-Specification, section 2), so ``UNMAPPED_COUNT`` and ``STATUS[1]`` stay 0, and
-the design reads 0 at 0x018 and at 0x019 as at every unused offset. ``make
-bench-top-map-cases MAP_CASE_NAMES=unmapped_count_offset`` reports it as not
-caught.
+The cases of the parameters and of the ``ID`` values are listed in the
+following table, with the first error of the failed runs.
 
-The ``ID`` value is not covered in the same way: the model returns the
-package's ``ID`` (section 8.4), and the base testbench checks ``ID``
-against the package's value, so a wrong value in the base revision's package
-would pass the base testbench. The metal and ``b`` testbenches check their
-own written-out values. This was found by reading the model and the testbench
-and was not run as a case.
+=================== =========================== ============================ ==========================================
+Case                Change                      Runs that failed             First error
+=================== =========================== ============================ ==========================================
+``ring_slots``      ``RING_SLOTS`` = 7          overflow, invalidate,        the RTL's assertion "queue holds more than
+                                                backpressure, random         7 tokens", and in backpressure the
+                                                (seeds 1 to 3)               testbench's merger-buffer check
+``log_credits``     ``LOG_CREDITS`` = 5         overflow, invalidate,        ``miss_ready`` differs from the model
+                                                backpressure, random
+                                                (seeds 1 to 3)
+``out_depth``       ``OUT_DEPTH`` = 3           all but latency              ``refetchN_valid`` or ``refetchN_data``
+                                                                             differs from the model
+``out_credits``     ``OUT_CREDITS`` = 6         all but latency and          ``refetchN_valid`` low where the model
+                                                core_reset                   gives a refetch
+``refetch_credits`` ``REFETCH_CREDITS`` = 7     all ten                      the model's check of the fetcher's depth
+``guard_limit``     ``GUARD_LIMIT`` = 4         invalidate                   ``axil_rdata`` of ``INSPECT_STATE``, guard
+                                                                             4 where 5 is due
+``history``         ``HISTORY`` = 3             invalidate, random (seed 1)  ``retranslate`` of a refetch differs from
+                                                                             the model
+``id_value``        base ``ID`` 0x5458_5209     core_reset, csr_reset,       ``axil_rdata`` differs from the model
+                                                random (seeds 1 to 3)
+``metal_id_value``  metal ``ID`` 0x5458_5203    core_reset, csr_reset,       ``axil_rdata`` differs from the model
+                                                random (seeds 1 to 3), metal
+``b_id_value``      revision b ``ID``           core_reset, csr_reset,       ``axil_rdata`` differs from the model
+                    0x5458_5202                 random (seeds 1 to 3), metal
+=================== =========================== ============================ ==========================================
+
+Note that ``guard_limit`` is caught by one run only. Three cases are kept in
+``tests/cases`` but are not in the target's list, because no output can
+show them, and ``make bench-top-map-cases MAP_CASE_NAMES=NAME`` reports
+each as not caught:
+
+* ``unmapped_count_offset`` (``UNMAPPED_COUNT`` at 0x019). With ``QUEUES`` =
+  128 no local queue is unmapped (Blencathra-TXR Specification, section 2),
+  so ``UNMAPPED_COUNT`` and ``STATUS[1]`` stay 0, and the design reads 0 at
+  0x018 and at 0x019 as at every unused offset.
+* ``slice_chains`` and ``top_chains`` (``SLICE_CHAINS`` = 3 and
+  ``TOP_CHAINS`` = 7, the scan chains of section 1.2). The chains are
+  stitched in the layout, the RTL drives every ``scan_out`` low, and the
+  testbench holds the scan inputs low.
+
+The smoke testbenches in ``tests/slice_smoke`` and ``tests/top_smoke``,
+which no make target or CI step runs, still take their expected values from
+the RTL package.
 
 7 ECO revision
 ==============
@@ -441,10 +488,10 @@ testbench has no metal patch.
 
 In the patched testbench the reference model runs with its metal option. The
 model then drops a credit that finds its counter full, sets ``STATUS[2]``
-with the timing of the Blencathra-TXR Specification (section 15.2). Its
-``ID`` is the RTL package's (0x5458_5202 in the metal revision), and the
-testbench holds every ``ID`` read to 0x5458_5202 itself. The option is off in
-the base and ECO testbenches.
+with the timing of the Blencathra-TXR Specification (section 15.2), and
+returns the metal revision's ``ID`` of section 6.3. The testbench also holds
+every ``ID`` read to 0x5458_5202 itself. The option is off in the base and
+ECO testbenches.
 Every output pin is compared with the model in every cycle, as in the base.
 
 The patch adds the parts listed in the following table.
@@ -578,11 +625,11 @@ Case                  Change                                       Runs that fai
                       edge
 ===================== ============================================ ==================================
 
-In release 1.3 the first error of each failed run came from the comparison
-with the model. Since release 1.4 the model returns the package's ``ID``, and
-the case ``id_unchanged`` is caught by the testbench's own ``ID`` check in all
-six runs. With the error limit raised, the testbench's own checks failed as well in
-every caught case: ``STATUS`` and ``ID`` reads against the bench's own flag,
+The first error of each failed run comes from the comparison with the
+model (``make bench-top-metal-cases`` at commit 30b83c8). In the case
+``id_unchanged`` it is the ``ID`` read of cycle 35, because the model returns
+the metal revision's ``ID`` of section 6.3. In release 1.3, with the error
+limit raised, the testbench's own checks failed as well in every caught case: ``STATUS`` and ``ID`` reads against the bench's own flag,
 and in ``base`` and ``pop_keeps_credit`` also the counter probe, pops with no
 credit left and refetches into a full receive buffer.
 
@@ -696,12 +743,14 @@ write enable, with ``scan_en`` as the test enable. It is verified with the
 base testbenches, patched as the metal revision's and then by
 ``eco/b/tb/txr_top_tb.patch``, which changes the ID that the top testbench
 expects to 0x5458_5203. The slice testbench has no patch. ``make
-b-sources`` writes the patched copies to ``build/b/rtl`` and
-``build/b/tb``.
+b-sources`` writes the patched copies to ``build/b/rtl``, ``build/b/tb``
+and ``build/b/model``.
 
-The reference model takes the ID from the RTL package, and the top
-testbench checks the value itself at every ``ID`` read. The model has no
-option for the clock gates. The macro's behavioural model holds its read
+The reference model of revision b is a patched copy too:
+``eco/b/model/txr_model_pkg.patch`` sets ``REVISION_B``, so that the model
+returns 0x5458_5203 with its metal option, and ``designs/txr_top-b.json``
+names the copy. The top testbench also checks the value itself at every
+``ID`` read. The model has no option for the clock gates. The macro's behavioural model holds its read
 data while no read is enabled, so a gated port clock changes no pin, and
 every output pin is compared with the model in every cycle as in the base.
 

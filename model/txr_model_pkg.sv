@@ -8,7 +8,7 @@
 // Written out from the Blencathra-TXR Specification (sections 1, 1.2 and 2)
 // and Interface (section 4) rather than taken from txr_pkg. The design and
 // the testbench read the package, so a package value that differs from the
-// documents changes the design alone, and its pins differ from the model's.
+// documents changes the design but not the model, and the pins differ.
 // QUEUES is the package's, because 96 to 128 queues per slice are allowed.
 package txr_spec_pkg;
 

@@ -126,3 +126,5 @@ release-1.5,2026-12-24,txr_top_g11,sign-off,63.8,0.0,5.7,,0,3028.9,c5cf388,"same
 release-1.5,2026-12-24,txr_slice-b,sign-off,48.2,0.0,11.4,,0,3944.3,c5cf388,"same checkout at c5cf388: --record SIGNOFF PASS, 28 checks"
 release-1.5,2026-12-24,txr_top-b,sign-off,85.4,0.0,10.5,,0,3054.7,c5cf388,"same checkout at c5cf388: --record OPEN on the equiv tool row alone (28 passed), 8 undecided"
 handoff-1.5,2026-12-24,txr_top,handoff,,,,,,,c5cf388,"make handoff, check-handoff-sdc 72 of 72 (largest difference 0.002 ps), check-handoff-sdc-fail fails on its seven bad inputs"
+package-values-1,2026-12-25,txr_top,bench,,,,,,,7463a6b,"package cases on the model of 7463a6b: GUARD_LIMIT 4, OUT_CREDITS 6 and ID 0x5458_5209 pass all ten top runs; seven other value cases caught"
+package-values-2,2026-12-25,txr_top,bench,,,,,,,30b83c8,"model with its own copy of the documents' values: 19 of 19 package cases caught, GUARD_LIMIT 4 by test=invalidate alone"

@@ -32,10 +32,10 @@ step signoff-top-function   signoff run signoff/txr_top.toml --only lock,design,
 step metal-sources          make metal-sources
 step signoff-metal-function signoff run signoff/txr_top-metal.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_txr_top_metal
 
-# The top testbench on copies of the RTL with one register offset moved, and
+# The top testbench on copies of the RTL with one package line changed, and
 # the check failing on its bad input
-step register-map-cases     make -j 3 bench-top-map-cases
-step register-map-bad-input make bench-top-map-cases-fail
+step package-cases          make -j 3 bench-top-map-cases
+step package-bad-input      make bench-top-map-cases-fail
 
 # Flow through global placement, equivalence and early checks
 step flow-slice             make ci-flow
