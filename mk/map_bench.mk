@@ -34,20 +34,26 @@ MAP_CASE_BUILD := build/map/cases
 
 map_case_json = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*$(2), sep="\n")' $(1)
 
-bench-top-map-cases: $(foreach name,$(MAP_CASE_NAMES),$(MAP_CASE_BUILD)/$(name)/$(TOP_SIM).built)
+bench-top-map-cases: $(foreach name,$(MAP_CASE_NAMES),$(MAP_CASE_BUILD)/$(name)/$(TOP_SIM).built \
+                                                     $(MAP_CASE_BUILD)/$(name)/caught.txt)
 	@failed=0; \
 	for name in $(MAP_CASE_NAMES); do \
-	  caught=""; \
-	  while read -r args; do \
-	    run=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	    log=$(MAP_CASE_BUILD)/$$name/$$run.log; \
-	    $(call top_bench_run,$(MAP_CASE_BUILD)/$$name,$$args +period_ns=1) > $$log 2>&1 < /dev/null; \
-	    if grep -qi '%error\|%fatal\|^error' $$log && ! grep -qx 'BENCH PASS' $$log; then caught="$$caught $$run"; fi; \
-	  done < $(MAP_CASE_BUILD)/$$name/runs.txt; \
+	  caught=$$(cat $(MAP_CASE_BUILD)/$$name/caught.txt); \
 	  if [ -n "$$caught" ]; then echo "PASS $$name caught by$$caught"; \
 	  else echo "FAIL $$name not caught"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# The runs of one case, at every call, so that cases run side by side
+$(MAP_CASE_BUILD)/%/caught.txt: $(MAP_CASE_BUILD)/%/$(TOP_SIM).built FORCE
+	@caught=""; \
+	while read -r args; do \
+	  run=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(@D)/$$run.log; \
+	  $(call top_bench_run,$(@D),$$args +period_ns=1) > $$log 2>&1 < /dev/null; \
+	  if grep -qi '%error\|%fatal\|^error' $$log && ! grep -qx 'BENCH PASS' $$log; then caught="$$caught $$run"; fi; \
+	done < $(@D)/runs.txt; \
+	echo "$$caught" > $@
 
 # $(call map_case_build,OUT_DIR,RTL_DIR,DESIGN,PATCH)
 define map_case_build
